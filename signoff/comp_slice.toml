@@ -1,0 +1,46 @@
+include = "signoff/comp_slice.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/synth/comp_slice.v"
+odb = "build/flow/final/comp_slice.odb"
+gds = "build/flow/final/comp_slice.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/comp_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/comp_slice_shift.sdc"]
+
+# SRAMs, with models filled by address for the benches
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and stitched by location after global placement"
+
+# Reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin, taken through the two-flop synchronizer of comp_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "asynchronous reset pin, taken through the two-flop synchronizer of comp_reset_sync"
