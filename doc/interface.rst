@@ -132,7 +132,7 @@ Pixel beats
    * - [128+8p+7:128+8p]
      - coverage of pixel p
 
-Beat i of a PUSH_CLIP or FILL belongs to group first+i. The block only takes a beat that is owed. At each edge, the beats owed are the group counts of every PUSH_CLIP and FILL accepted at an earlier edge, less the beats accepted at earlier edges. Commands that are ignored, discarded or counted as an error still owe their beats. While no beat is owed, ``pix_ready`` is low. Whether ``pix_ready`` is high while beats are owed depends on the pipeline and is free.
+Beat i of a PUSH_CLIP or FILL belongs to group first+i. At each edge, the beats owed are the group counts of every PUSH_CLIP and FILL accepted at an earlier edge, less the beats accepted at earlier edges. Commands that are ignored, discarded or counted as an error still owe their beats. The pixel queue is a two-entry skid buffer, so it can take up to two beats before the command that owes them has been accepted. Those beats are held in order and belong to the next PUSH_CLIP or FILL. Whether ``pix_ready`` is high at a given edge depends on the pipeline and is free. A beat taken ahead of its command is lost at a reset, which the reset rule of the integration notes allows for.
 
 Throughput
 ----------
@@ -227,7 +227,7 @@ In the table, F1 to F3 are the first three rising edges of ``clk`` after ``rst_n
    * - F3 to R2
      - No transfer completes on any port. From F3 on, no output is unknown.
    * - after R2
-     - ``cmd_ready`` can rise. ``pix_ready`` stays low, because no beat is owed, and ``tile_valid`` stays low.
+     - ``cmd_ready`` and ``pix_ready`` can rise, and ``tile_valid`` stays low.
    * - R3
      - The first command can be accepted.
 
@@ -265,7 +265,7 @@ Commands are executed in order, so most cases have one outcome. The table gives 
    * - ``tile_ready`` held low
      - The drain holds its beat. Composition goes on into the other context, if it is free, and then waits at the next TILE_START. No beat is lost or relabelled.
    * - Pixel beats offered while none is owed
-     - Not taken, ``pix_ready`` is low. The beats are taken by the next PUSH_CLIP or FILL.
+     - Up to two are taken into the pixel queue and then ``pix_ready`` falls. The beats belong to the next PUSH_CLIP or FILL.
    * - A PUSH_CLIP or FILL whose result is discarded (no tile open, virtual level on top, push beyond the clip stack)
      - Its beats are taken in full and discarded.
    * - A span that reaches past group 63
