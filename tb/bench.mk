@@ -19,17 +19,17 @@ define run_bench
 	    log=$(3)/$$name.log; \
 	    echo "bench: running $$args"; \
 	    start=$$(date +%s.%N); \
-	    $(1) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
-	    code=$$?; \
+	    code=0; \
+	    $(1) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 || code=$$?; \
 	    seconds=$$(echo "$$start $$(date +%s.%N)" | awk '{printf "%.1f", $$2 - $$1}'); \
-	    verdict=$$(grep -v '^- ' $$log | tail -n 1); \
-	    grep '^FIGURE fill' $$log | sed 's/^/bench:   /'; \
+	    verdict=$$(grep -v '^- ' $$log | tail -n 1 || true); \
+	    grep '^FIGURE fill' $$log | sed 's/^/bench:   /' || true; \
 	    if [ $$code -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
 	        passed=$$((passed + 1)); \
 	        echo "bench: PASS in $$seconds s"; \
 	    else \
 	        failed=$$((failed + 1)); \
-	        grep '^ERROR' $$log | head -n 3 | sed 's/^/bench:   /'; \
+	        grep '^ERROR' $$log | head -n 3 | sed 's/^/bench:   /' || true; \
 	        echo "bench: FAIL in $$seconds s: $$verdict (log $$log)"; \
 	    fi; \
 	done < $(2); \

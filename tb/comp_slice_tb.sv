@@ -1,6 +1,6 @@
-`timescale 1ns/1ps
-
 // Compositor slice testbench
+
+`timescale 1ns/1ps
 
 module comp_slice_tb;
 
@@ -19,6 +19,9 @@ module comp_slice_tb;
     localparam integer TAIL_CYCLES = 100;
     localparam integer POP_CYCLES = 128 * 4 / LANES;
 
+    // At two lanes a pixel beat is taken every second cycle
+    localparam integer BEAT_SPACING = 4 / LANES - 1;
+
     // The pixel queue may take a few beats of a span before the sequencer
     // starts it, so the fill rate is timed from the ninth beat of a run.
     localparam integer PREFETCH_BEATS = 8;
@@ -30,10 +33,10 @@ module comp_slice_tb;
 
     // Error sources
     localparam integer FROM_MAIN = 0;
-    localparam integer FROM_COMMANDS = 1;
-    localparam integer FROM_PIXELS = 2;
-    localparam integer FROM_TILES = 3;
-    localparam integer FROM_PORTS = 4;
+    localparam integer FROM_PIXELS = 1;
+    localparam integer FROM_TILES = 2;
+    localparam integer FROM_PORTS = 3;
+    localparam integer SOURCES = 4;
 
     // Ready patterns on tile_
     localparam integer READY_ALWAYS = 0;
@@ -157,9 +160,9 @@ module comp_slice_tb;
     integer stall_checked;
 
     // Errors
-    integer error_count [0:4];
-    integer error_first_cycle [0:4];
-    string error_first_message [0:4];
+    integer error_count [0:SOURCES-1];
+    integer error_first_cycle [0:SOURCES-1];
+    string error_first_message [0:SOURCES-1];
 
     task automatic record_error(input integer source, input string message);
         begin
@@ -176,7 +179,7 @@ module comp_slice_tb;
         integer source;
         begin
             total_errors = 0;
-            for (source = 0; source < 5; source = source + 1)
+            for (source = 0; source < SOURCES; source = source + 1)
                 total_errors = total_errors + error_count[source];
         end
     endfunction
@@ -205,7 +208,6 @@ module comp_slice_tb;
         integer budget;
         integer previous_span;
         integer run_length;
-        integer run_start;
         integer position;
         string folder;
         begin
@@ -238,7 +240,6 @@ module comp_slice_tb;
             budget = 0;
             previous_span = 0;
             run_length = 0;
-            run_start = 0;
             mid_fill_beat = -1;
             for (command = 0; command < command_count; command = command + 1) begin
                 opcode = {28'd0, commands[command][63:60]};
@@ -426,7 +427,7 @@ module comp_slice_tb;
         command_count = 0;
         pixel_count = 0;
         beat_count = 0;
-        for (source = 0; source < 5; source = source + 1) begin
+        for (source = 0; source < SOURCES; source = source + 1) begin
             error_count[source] = 0;
             error_first_cycle[source] = 0;
         end
@@ -554,7 +555,7 @@ module comp_slice_tb;
         integer first;
         begin
             first = 0;
-            for (source = 1; source < 5; source = source + 1) begin
+            for (source = 1; source < SOURCES; source = source + 1) begin
                 if (error_count[source] > 0 && (error_count[first] == 0 || error_first_cycle[source] < error_first_cycle[first]))
                     first = source;
             end
@@ -704,12 +705,12 @@ module comp_slice_tb;
                 end
 
                 // Hold stalls between full spans to the stated command cycles
-                if (figure_on && stall_length > 0 && stall_budget[pix_index] >= 0) begin
-                    excess = stall_length - stall_budget[pix_index] - (4 / LANES - 1);
+                if (figure_on && stall_length > BEAT_SPACING && stall_budget[pix_index] >= 0) begin
+                    excess = stall_length - stall_budget[pix_index] - BEAT_SPACING;
                     stall_checked <= stall_checked + 1;
                     if (excess > stall_worst)
                         stall_worst <= excess;
-                    if (stall_budget[pix_index] > 0 && stall_length > 4 / LANES - 1)
+                    if (stall_budget[pix_index] > 0)
                         $display("pixel stall of %0d cycles before beat %0d, %0d stated for the commands before its span",
                                  stall_length, pix_index, stall_budget[pix_index]);
                     if (excess > STALL_SLACK)

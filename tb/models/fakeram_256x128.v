@@ -53,7 +53,7 @@ module fakeram_256x128
       instance_seed = 32'h811c9dc5;
       for (j = 255; j >= 0; j = j - 1) begin
          if (instance_name[8*j +: 8] != 8'h00)
-            instance_seed = (instance_seed ^ instance_name[8*j +: 8]) * 32'h01000193;
+            instance_seed = (instance_seed ^ {24'd0, instance_name[8*j +: 8]}) * 32'h01000193;
       end
       for (word = 0; word < WORD_DEPTH; word = word + 1) begin
          for (byte_index = 0; byte_index < BITS / 8; byte_index = byte_index + 1) begin
