@@ -16,7 +16,7 @@ include flow/flow.mk
 help:
 	@echo "make ci              CI checks: unit tests, sign-off function checks, flow through global placement, early sign-off, floorplan check"
 	@echo "make bench           testbench runs in Verilator"
-	@echo "make bench-lanes2    short testbench run at LANES = 2"
+	@echo "make bench-lanes4    short testbench run at LANES = 4, the other legal value"
 	@echo "make unit            unit tests of the model, the multiplier and the blend lane"
 	@echo "make cases           regenerate tests/cases from the reference model"
 	@echo "make model           Murphi models (outside CI)"

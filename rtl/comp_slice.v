@@ -1,7 +1,7 @@
 // Compositor slice
 
 module comp_slice #(
-    parameter LANES = 4
+    parameter LANES = 2
 ) (
     input          clk,
     input          rst_n,

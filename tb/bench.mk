@@ -8,7 +8,7 @@ BENCH_MODELS = tb/models/fakeram_256x128.v tb/models/fakeram7_256x32.v tb/models
 BENCH_SOURCES = $(BENCH_RTL) $(BENCH_MODELS) tb/comp_slice_tb.sv
 BENCH_VERILATOR = verilator --binary --timing -Wno-fatal -j $(BENCH_JOBS) --timescale 1ns/1ps --top-module comp_slice_tb
 
-.PHONY: bench bench-lanes2
+.PHONY: bench bench-lanes4
 
 # Run every line of a run list through a bench binary: $(1) binary, $(2) list, $(3) log folder
 define run_bench
@@ -38,25 +38,25 @@ define run_bench
 endef
 
 # Build at the default LANES
+$(BENCH_DIR)/default/Vcomp_slice_tb: $(BENCH_SOURCES)
+	@mkdir -p $(BENCH_DIR)/default
+	@echo "bench: building the testbench at the default LANES (2)"
+	@$(BENCH_VERILATOR) -Mdir $(BENCH_DIR)/default $(BENCH_SOURCES) > $(BENCH_DIR)/default/build.log 2>&1 || \
+	    { grep '%Error' $(BENCH_DIR)/default/build.log | head -n 20; echo "bench: build failed (log $(BENCH_DIR)/default/build.log)"; exit 1; }
+
+# Build at LANES = 4
 $(BENCH_DIR)/lanes4/Vcomp_slice_tb: $(BENCH_SOURCES)
 	@mkdir -p $(BENCH_DIR)/lanes4
 	@echo "bench: building the testbench at LANES = 4"
-	@$(BENCH_VERILATOR) -Mdir $(BENCH_DIR)/lanes4 $(BENCH_SOURCES) > $(BENCH_DIR)/lanes4/build.log 2>&1 || \
+	@$(BENCH_VERILATOR) -DCOMP_SLICE_LANES=4 -Mdir $(BENCH_DIR)/lanes4 $(BENCH_SOURCES) > $(BENCH_DIR)/lanes4/build.log 2>&1 || \
 	    { grep '%Error' $(BENCH_DIR)/lanes4/build.log | head -n 20; echo "bench: build failed (log $(BENCH_DIR)/lanes4/build.log)"; exit 1; }
 
-# Build at LANES = 2
-$(BENCH_DIR)/lanes2/Vcomp_slice_tb: $(BENCH_SOURCES)
-	@mkdir -p $(BENCH_DIR)/lanes2
-	@echo "bench: building the testbench at LANES = 2"
-	@$(BENCH_VERILATOR) -DCOMP_SLICE_LANES=2 -Mdir $(BENCH_DIR)/lanes2 $(BENCH_SOURCES) > $(BENCH_DIR)/lanes2/build.log 2>&1 || \
-	    { grep '%Error' $(BENCH_DIR)/lanes2/build.log | head -n 20; echo "bench: build failed (log $(BENCH_DIR)/lanes2/build.log)"; exit 1; }
-
 # Run the list of tb/runs.json
-bench: $(BENCH_DIR)/lanes4/Vcomp_slice_tb tb/runs.json
-	@python3 -c 'import json; print("\n".join(json.load(open("tb/runs.json"))))' > $(BENCH_DIR)/lanes4/runs.txt
-	$(call run_bench,$(BENCH_DIR)/lanes4/Vcomp_slice_tb,$(BENCH_DIR)/lanes4/runs.txt,$(BENCH_DIR)/lanes4)
+bench: $(BENCH_DIR)/default/Vcomp_slice_tb tb/runs.json
+	@python3 -c 'import json; print("\n".join(json.load(open("tb/runs.json"))))' > $(BENCH_DIR)/default/runs.txt
+	$(call run_bench,$(BENCH_DIR)/default/Vcomp_slice_tb,$(BENCH_DIR)/default/runs.txt,$(BENCH_DIR)/default)
 
-# Run the small case and the fill workload at LANES = 2
-bench-lanes2: $(BENCH_DIR)/lanes2/Vcomp_slice_tb
-	@printf '%s\n' '+case=short' '+case=workload' > $(BENCH_DIR)/lanes2/runs.txt
-	$(call run_bench,$(BENCH_DIR)/lanes2/Vcomp_slice_tb,$(BENCH_DIR)/lanes2/runs.txt,$(BENCH_DIR)/lanes2)
+# Run the small case and the fill workload at LANES = 4
+bench-lanes4: $(BENCH_DIR)/lanes4/Vcomp_slice_tb
+	@printf '%s\n' '+case=short' '+case=workload' > $(BENCH_DIR)/lanes4/runs.txt
+	$(call run_bench,$(BENCH_DIR)/lanes4/Vcomp_slice_tb,$(BENCH_DIR)/lanes4/runs.txt,$(BENCH_DIR)/lanes4)

@@ -7,7 +7,7 @@ module comp_slice_tb;
 `ifdef COMP_SLICE_LANES
     localparam integer LANES = `COMP_SLICE_LANES;
 `else
-    localparam integer LANES = 4;
+    localparam integer LANES = 2;
 `endif
 
     localparam integer COMMAND_LIMIT = 16384;
