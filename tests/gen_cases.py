@@ -502,6 +502,31 @@ def case_clip():
         case.add(pop_layer())
     case.add(end_tile())
 
+    # Fill a short clip span at once at every level, so the clip scoreboard must match each level
+    case.clear_counters()
+    case.start(0x0605)
+    for level in range(8):
+        first = case.rng.randrange(0, 60)
+        count = case.rng.randrange(1, 5)
+        case.clip(first, count)
+        case.fill(first, count, "opaque", "full")
+    for level in range(8):
+        case.add(pop_clip())
+    case.add(end_tile())
+
+    # Write only even or only odd groups of each layer and clip level
+    for parity in (0, 1):
+        case.clear_counters()
+        case.start(0x0610 + parity)
+        for depth in range(7):
+            case.add(push_layer(255, 3, depth % 9))
+            for group in range(parity, 64, 2):
+                case.fill(group, 1, "translucent", "full")
+        for level in range(8):
+            case.clip(8 * level + 2 * level % 8 + parity, 1)
+            case.fill(0, 64, "opaque", "full")
+        case.add(end_tile())
+
     # Leave clips open at END_TILE
     case.clear_counters()
     case.start(0x0603)
