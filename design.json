@@ -43,7 +43,7 @@
       "+case=modes +seed=2 +gap=20 +ready=toggle",
       "+case=overflow +seed=3 +gap=20 +ready=stall",
       "+case=review +seed=4 +gap=10 +ready=boundary",
-      "+case=clip +seed=5 +gap=30 +ready=random",
+      "+case=clip +seed=5 +gap=0 +ready=random",
       "+case=random_1 +seed=6 +gap=30 +ready=random",
       "+case=random_2 +seed=7 +gap=20 +ready=mixed",
       "+case=random_3 +seed=8 +gap=25 +ready=random +verilator+rand+reset+2",

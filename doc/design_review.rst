@@ -4,7 +4,7 @@ Design review
 
 The plan of the compositor slice was reviewed against the requirements before design work began, and reviewed a second time after its first fixes. Each finding below is a case that fails under the plan as it stood, with the fix that the specification now holds and the test or run that covers it. No requirement was eased.
 
-Bench runs are named by their case (``+case=review``), and ``reset`` names the bench's reset runs. ``context_ownership`` and ``bank_pipeline`` are the Murphi models run by ``make model``. An entry marked planned does not exist yet and has not been run.
+Bench runs are named by their plusargs (``+case=review``), and the reset runs are the four runs with ``+test=reset_*``. The specification lists every run under Verification. ``context_ownership`` and ``bank_pipeline`` are the Murphi models run by ``make model``. Run records are named by their titles. An entry marked planned does not exist yet and has not been run.
 
 .. list-table::
    :header-rows: 1
@@ -18,13 +18,13 @@ Bench runs are named by their case (``+case=review``), and ``reset`` names the b
    * - DR-01
      - PUSH_CLIP on level k over all 64 groups, POP_CLIP, then PUSH_CLIP on level k over groups 8 to 11. The first push's writes to groups 57 to 63 land after the second push has cleared the level's bits and set them again, so a FILL under the new clip uses the old coverage in rows 14 and 15.
      - serious
-     - Written bits are set when the writing operation issues its read, and every read samples them at issue, so a later clear always wins.
+     - A written bit is set while the read of the writing operation is in the pipeline, every read takes the bits as they stood at its issue, and a clear wins over a set in the same edge, so a later clear always wins.
      - ``+case=review`` (also with a FILL issued just before the POP_CLIP), ``+case=clip``, ``bank_pipeline``
    * - DR-02
      - FILL of groups 0 and 1 of the top layer, PUSH_LAYER, POP_LAYER. The parent read of group 0 waits for the fill's write while the top word waits a fixed two cycles, so both groups are composed with the wrong top word.
      - serious
      - A pop pair issues only when none of its four words has a write in flight, and its four reads are never separated.
-     - ``+case=review`` (short spans before POP_LAYER and before END_TILE), ``bank_pipeline``
+     - ``+case=review`` (short spans before POP_LAYER and before END_TILE, and the ``bank_pipeline`` counterexamples), ``bank_pipeline``
    * - DR-03
      - One tile writes all of layer 0 in context 0, and a later tile in context 0 fills groups 0 to 3 only. With substitution only in the lanes, the drain sends the old tile's pixels in groups 4 to 63.
      - serious
@@ -34,42 +34,42 @@ Bench runs are named by their case (``+case=review``), and ``reset`` names the b
      - Difference or exclusion with source-over on two opaque layers. If alpha were mixed like a color channel, cm_a would be 0 and the result transparent.
      - minor
      - Alpha is not mixed (cm_a = as).
-     - ``+case=modes``, ``+case=review``, tests/unit/model, tests/unit/lane (planned)
+     - ``+case=modes``, ``+case=review``, tests/unit/model, tests/unit/lane
    * - DR-05
      - END_TILE waited about ten cycles for its last write, so a stream of one-fill tiles ran below one pixel per lane per cycle.
      - minor
-     - END_TILE retires once its pops have issued, and the context becomes full when its last write lands.
-     - ``+case=workload`` (fill rate figure), ``context_ownership``
+     - END_TILE retires once its pops have issued, and its end token marks the context full at the edge of its last write.
+     - ``+case=workload`` (fill rate figure, and the pixel stall between full-tile spans against the stated cycles) at two lanes and in ``make bench-lanes4``, ``context_ownership``
    * - DR-06
      - Context state behind a clock gate whose enable is 0 in reset never sees the synchronous reset. After a reset from a random state, a partial tile drains the old clear color.
      - serious
      - The clock gate wrapper ORs ``rst_sync`` into its enable.
-     - ``reset``, also on the netlist from random starts in the sign-off gate-level runs (planned)
+     - The reset runs, and ``+case=random_3`` and the last ``+test=reset_fill`` run from random flop values. With the context copies taken at TILE_START, the failing case no longer shows at the ports, and a mutant that removes the gate's reset input survives. Gate-level runs from random starts (planned).
    * - DR-07
      - Choosing ``LANES`` by the count nearest 50,000 cells could pick 3, which leaves pixel 3 without a lane, or 2, whose schedule lost a cycle per group and made the latency even, since the SRAM has no write mask.
      - serious
-     - The legal values are 2 and 4, with a stated schedule at 2 (reads in even cycles, writes in odd cycles, halves joined in the write register, L = 9).
-     - First synthesis record at ``LANES`` 4 and 2 (planned), bench run at ``LANES`` = 2 (planned)
+     - The legal values are 2 and 4, with a stated schedule at 2 (reads in even cycles, writes in odd cycles, halves joined in the write register, L = 9). The first synthesis chose 2.
+     - Run record *First synthesis at both lane counts*, ``make bench`` at two lanes, ``make bench-lanes4`` for the other value, tests/unit/lane at ``TOP_WAIT`` 2 and 4
    * - DR-08
      - A clear color CONFIG inside a tile changed groups already blended over the old color, and a status enable CONFIG during a drain changed which beat carried ``tile_last``.
      - minor
-     - The clear color is copied into the context at TILE_START. The status enable and the policy follow the same rule since R2-2.
-     - ``+case=review``
+     - The clear color, the policy and the status enable are copied into the context at TILE_START, as R2-2 states.
+     - ``+case=review``, tests/unit/model
    * - DR-09
      - With ``tile_ready`` low, the drain freed its context at its last read, and the waiting TILE_START relabelled the beats still in the skid buffer.
      - minor
      - The context is freed when its last beat is accepted, and each skid entry carries its own index and flags.
-     - ``context_ownership``, bench back-pressure on ``tile_ready`` across a tile boundary (planned)
+     - ``+case=review +seed=4 +gap=10 +ready=boundary`` (also the ``context_ownership`` counterexample), the ``+test=reset_fill +case=workload`` run with ``+ready=boundary``, ``context_ownership``
    * - DR-10
      - A registered ``cmd_ready`` fell one edge after the synchronized reset, so a command taken at that edge was lost.
      - minor
      - ``cmd_ready``, ``pix_ready`` and ``tile_valid`` are gated by ``rst_sync``.
-     - ``reset`` (no handshake in the reset interval, and an access in the first cycle after it)
+     - The reset runs (no handshake in the reset interval, and an access in the first cycle after it), ``+test=reset_drain`` at every cycle of a drain
    * - DR-11
      - TILE_START with a tile open left the old tile composing, and the slice hung at the next TILE_START.
      - minor
      - TILE_START with a tile open ends it first. A command with no tile open is consumed with its beats. Both are counted as sequence events.
-     - ``+case=review``, ``+case=random_1`` to ``random_3``
+     - ``+case=review``, ``+case=random_1`` to ``+case=random_3``
    * - DR-12
      - An ignored PUSH_CLIP or a discarded FILL that took no pixel beats put every later fill out of step.
      - minor
@@ -79,17 +79,17 @@ Bench runs are named by their case (``+case=review``), and ``reset`` names the b
      - One multiply-and-round at SS does not fit the logic budget of a stage under the SLVT cap.
      - serious
      - A product may take two stages within L = 9. The bank select moves into E0 to E1, the opacity into the top word's wait, and the last sum into the last product's stage.
-     - Standalone multiplier timing record (planned, not yet run), tests/unit/mul (planned), placed timing record (planned)
+     - Run record *Rounding multiplier alone at SS* (every product takes two stages), tests/unit/mul, the proof in tests/formal, placed timing record (planned)
    * - DR-14
      - The plan's cell count left about 1,500 cells for hold buffers, sums, selects and substitution, far below what they need.
      - serious
      - The estimate is restated in the specification, and the planned size is corrected to the first synthesis count.
-     - First synthesis record (planned, not yet run)
+     - Run record *First synthesis at both lane counts*
    * - DR-15
      - The clock trunk was planned on M7, which runs vertically.
      - minor
      - The trunk runs on M6 in the strip above the macro row, with drops on M7.
-     - CTS record with the insertion delay at SS (planned, not yet run)
+     - CTS record with the insertion delay at SS (planned)
    * - DR-16
      - E1 and E8 could not be both slice registers and per-bank registers at the macro pins.
      - minor
@@ -104,7 +104,7 @@ Bench runs are named by their case (``+case=review``), and ``reset`` names the b
      - A reset in the middle of a FILL leaves the pixel stream out of step, and the block cannot recover because ``pix_`` has no framing.
      - serious
      - Integration rule: both streams are flushed before ``rst_n`` is released, and writeback discards the partial tile.
-     - ``reset``, with the sources flushed
+     - The reset runs, which restart both sources on the next case
    * - R2-2
      - CONFIG inside an open tile had contradictory effects. The status enable was copied at END_TILE yet said to affect later tiles, and the policy had no copy point.
      - minor
@@ -119,4 +119,4 @@ Bench runs are named by their case (``+case=review``), and ``reset`` names the b
      - A span past group 63 was undefined.
      - minor
      - Beats beyond group 63 are taken and discarded, with one encoding event per command. A count of 0 takes no beat and is counted. Counts of 65 to 127 take all their beats.
-     - ``+case=review``, ``+case=clip``, tests/unit/model
+     - ``+case=review``, ``+case=random_1`` to ``+case=random_3``, tests/unit/model

@@ -2,13 +2,13 @@
 Compositor slice integration
 =============================
 
-``comp_slice`` is delivered as one hard block, which the GPU top places four times, once for each slice. Each instance takes commands from the binner and pixels from its rasterizer on the west edge and sends finished tiles to writeback on the east edge. Every instance runs on the core clock and has its own reset input. The ports and their rules are given in the interface description, and the sizes, limits and budgets in the specification.
+``comp_slice`` is delivered as one hard block, which the GPU top places four times, once for each slice. Each instance takes commands from the binner and pixels from its rasterizer on the west edge and sends finished tiles to writeback on the east edge. Every instance runs on the core clock and has its own reset input. The block is built with ``LANES`` = 2, which sets its size but not its ports. The ports and their rules are given in the interface description, and the sizes, limits and budgets in the specification.
 
 
 Hand-off views
 ==============
 
-``make handoff`` builds the views from the final routed database and writes them to build/handoff/.
+The views are built from the final routed database into build/handoff/ by ``make handoff``. That target is planned and not yet in the Makefile, because the flow ends at placement so far.
 
 .. list-table::
    :header-rows: 1

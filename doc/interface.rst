@@ -116,7 +116,7 @@ The three streams use the same valid and ready rules.
 - A transfer happens on a rising edge of ``clk`` at which valid and ready are both high.
 - Once valid is high, it stays high with stable data until the transfer happens. The block keeps this rule on ``tile_`` (``tile_data``, ``tile_index``, ``tile_status`` and ``tile_last`` are all held), and the sources of ``cmd_`` and ``pix_`` must keep it too.
 - Ready may rise or fall in any cycle, whether valid is high or not.
-- No output depends on an input without a register between them, so ready never waits for valid and valid never waits for ready.
+- No output depends on an input without a register between them, so ready never waits for valid and valid never waits for ready. The ``tile_`` outputs come from the drain's output register, and ``cmd_ready``, ``pix_ready`` and ``tile_valid`` are gated only by the synchronized reset.
 
 Pixel beats
 -----------
@@ -132,18 +132,20 @@ Pixel beats
    * - [128+8p+7:128+8p]
      - coverage of pixel p
 
-Beat i of a PUSH_CLIP or FILL belongs to group first+i. At each edge, the beats owed are the group counts of every PUSH_CLIP and FILL accepted at an earlier edge, less the beats accepted at earlier edges. Commands that are ignored, discarded or counted as an error still owe their beats. The pixel queue is a two-entry skid buffer, so it can take up to two beats before the command that owes them has been accepted. Those beats are held in order and belong to the next PUSH_CLIP or FILL. Whether ``pix_ready`` is high at a given edge depends on the pipeline and is free. A beat taken ahead of its command is lost at a reset, which the reset rule of the integration notes allows for.
+Beat i of a PUSH_CLIP or FILL belongs to group first+i. At each edge, the beats owed are the group counts of every PUSH_CLIP and FILL accepted at an earlier edge, less the beats accepted at earlier edges. Commands that are ignored, discarded or counted as an error still owe their beats. The pixel queue is a two-entry skid buffer, so it can take up to two beats before the command that owes them has been accepted. Those beats are held in order and belong to the next PUSH_CLIP or FILL. Apart from the throughput rules below, whether ``pix_ready`` is high at a given edge depends on the pipeline and is free. A beat taken ahead of its command is lost at a reset, which the reset rule of the integration notes allows for.
 
 Throughput
 ----------
 
-With ``pix_valid`` and ``tile_ready`` held high, the block accepts one pixel per lane per cycle over back-to-back FILL commands of 64 groups within one tile. The testbench's workload run measures this as the pixels accepted per lane per cycle and prints it as ``FIGURE fill_pixels_per_lane_cycle``. The figure must be at least 1.0.
+With ``pix_valid`` and ``tile_ready`` held high, the block accepts one pixel per lane per cycle over back-to-back FILL commands of 64 groups within one tile. That is one beat every G = 4 / ``LANES`` cycles, so every second cycle at two lanes. The testbench's workload run measures this as the pixels accepted per lane per cycle and prints it as ``FIGURE fill_pixels_per_lane_cycle``. The figure must be at least 1.0.
+
+Where a PUSH_CLIP or FILL of 64 groups follows another one, ``pix_ready`` may hold up the stream between their beats for at most the stated cycles of the commands in between (specification, section Commands) plus G + 1 cycles. The margin covers the spacing of the beats and the registered ``pix_ready``. An END_TILE that waited for its last write would add about nine cycles and break this rule.
 
 
 Tile beats
 ==========
 
-The drain sends each tile as 64 group beats in group order, followed by a status beat when the tile's copy of the status enable is 1. Tiles leave in the order of their TILE_START commands. Every beat of a tile carries that tile's index on ``tile_index``.
+The drain sends each tile as 64 group beats in group order, followed by a status beat when the tile's copy of the status enable is 1. Tiles leave in the order of their TILE_START commands. Every beat of a tile, the status beat included, carries that tile's own index on ``tile_index``. A tile that is still open when the command stream ends is not sent.
 
 .. list-table::
    :header-rows: 1
@@ -279,4 +281,6 @@ Commands are executed in order, so most cases have one outcome. The table gives 
    * - Reset in the middle of a command or a tile
      - Everything in flight is lost, as given in the section Reset. The streams must be flushed and writeback must discard the partial tile.
    * - The drain and the composer
-     - They never meet on a bank, because the drain reads only the banks of a context that is full or draining, and nothing writes them.
+     - They never meet on a bank, because the drain reads only the banks of a context that is full or draining, and nothing writes them. Should a write, a drain read and a composer read reach one bank port in the same cycle, the port takes the write, then the drain read, then the composer read.
+   * - A PUSH_CLIP with count 0, then POP_CLIP
+     - The PUSH_CLIP pushes no level, so the POP_CLIP pops the level that was on top before it, or counts an underflow.

@@ -4,9 +4,9 @@ Compositor slice specification
 
 The compositor slice ``comp_slice`` composites one 16x16 tile at a time. It takes 64-bit commands from the binner and groups of four pixels from the rasterizer, keeps a stack of layers and clip levels for the tile in SRAM, and streams each finished tile to writeback while it composes the next one. The slice is hardened once as a flat ASAP7 block and placed four times in the GPU. It runs on one clock, ``clk``, at 1,188 MHz (841.7 ps), which is the display's 4K120 pixel clock.
 
-The RTL is hand-written Verilog, one module per file. Synthesis runs in OpenROAD-flow-scripts, and every later stage is the project's own Tcl in OpenROAD. The parameter ``LANES`` sets the number of pixel lanes. Its legal values are 2 and 4, and 4 is planned. Figures in this document are for four lanes unless a section says otherwise.
+The RTL is hand-written Verilog, one module per file. Synthesis runs in OpenROAD-flow-scripts, and every later stage is the project's own Tcl in OpenROAD. The parameter ``LANES`` sets the number of pixel lanes. Its legal values are 2 and 4. The block is built with ``LANES`` = 2, the value that the first synthesis chose (section Size, threshold voltage and power). Figures in this document are for two lanes unless a section says otherwise, and the schedule at four lanes is kept as the other legal value.
 
-The ports, the handshakes, the beat formats and the registers that software sees are specified in the interface description. The names below are fixed, because the sign-off limits of the specification use them.
+You find the ports, the handshakes, the beat formats and the registers that software sees in the interface description. The names below are fixed, because the sign-off limits of the specification use them.
 
 .. list-table::
    :header-rows: 1
@@ -24,6 +24,8 @@ The ports, the handshakes, the beat formats and the registers that software sees
      - ``func`` and ``shift``
    * - Port prefixes
      - ``cmd_`` commands, ``pix_`` pixels, ``tile_`` tile out, ``scan_`` scan
+   * - Sizing parameter
+     - ``LANES``, 2 (default) or 4
    * - Color SRAM
      - ``fakeram_256x128`` of the ASAP7 platform, four instances
    * - Clip SRAM
@@ -33,7 +35,7 @@ The ports, the handshakes, the beat formats and the registers that software sees
 Tile, groups and memories
 =========================
 
-A tile holds 64 groups of four pixels. Group g covers row g[5:2] and columns 4*g[1:0] to 4*g[1:0]+3, and pixel p of every group is processed by lane p. The drain sends groups 0 to 63 in that order.
+A tile holds 64 groups of four pixels. Group g covers row g[5:2] and columns 4*g[1:0] to 4*g[1:0]+3. With four lanes, pixel p of every group is processed by lane p. With two lanes, lane n processes pixels n and n+2 in two cycles. The drain sends groups 0 to 63 in that order.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +61,7 @@ Within a color word, the channels of a pixel are R in the low byte, then G, B an
 
 Layer 0 is the base of the tile and starts as the clear color. You can push seven layers above it, so the layer stack is eight deep. The clip stack holds eight levels. With no clip level pushed, a fill is unclipped. Only the composing context needs clip levels, so both contexts share the two clip banks.
 
-Lazy initialisation
+Lazy initialization
 -------------------
 
 No level is ever cleared in SRAM. Instead, a written bit is kept for each layer and group of each context (512 bits per context) and for each clip level and group (512 bits). A word whose bit is clear reads as its initial value:
@@ -70,7 +72,7 @@ No level is ever cleared in SRAM. Instead, a written bit is kept for each layer 
 
 TILE_START clears every layer bit of the new context, so layer 0 reads as its clear color. PUSH_LAYER clears the bits of the new layer. PUSH_CLIP clears the bits of the new clip level and then writes its span, so groups outside the span read as coverage 0.
 
-A bit is set when the operation that will write its word issues its read, and every read samples the bits at issue and carries them down the pipeline. A clear takes one cycle. A write still in flight from an earlier use of the level therefore lands in the macro, but its word stays invalid and reads as the initial value. The lanes substitute the initial value at E1. The drain substitutes on its own read path, with the draining context's layer-0 bits and clear color.
+The bit of a word is set while the read of the operation that will write it is still in the bank pipeline, and every read takes the bits as they stood at its issue. The exact edges are given in the section Sequencer control. A write still in flight from an earlier use of a level therefore lands in the macro after the level was cleared, but its word stays unwritten and reads as the initial value. The sequencer substitutes the initial value before E1. The drain substitutes on its own read path, with the draining context's layer-0 bits and clear color.
 
 Every correct read thus returns written data or an initial value. The testbench fills the SRAM models with an address-unique pattern, so a read from a wrong address cannot pass unnoticed.
 
@@ -78,17 +80,19 @@ Every correct read thus returns written data or an initial value. The testbench 
 Commands
 ========
 
-A command is one 64-bit word with its opcode in bits [63:60]. Bits that the table does not list are ignored and should be zero. The last column is informative.
+A command is one 64-bit word with its opcode in bits [63:60]. Bits that the table does not list are ignored and should be zero.
+
+The last column gives the stated cycles of each command, the time for which it may hold up the pixel stream. In it, G = 4 / ``LANES`` is the number of cycles that a group spends in the sequencer (2 at two lanes, 1 at four). The testbench holds the block to these figures by the rule given under Throughput in the interface description.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 16 36 12 28
+   :widths: 8 16 34 12 30
 
    * - Opcode
      - Command
      - Fields
      - Pixel beats
-     - Cycles at four lanes
+     - Stated cycles
    * - 0
      - reserved
      - none
@@ -98,7 +102,7 @@ A command is one 64-bit word with its opcode in bits [63:60]. Bits that the tabl
      - TILE_START
      - tile index [15:0]
      - 0
-     - 1, once a context is free
+     - 1 once a context is free, plus the pops of a tile that it ends
    * - 2
      - PUSH_LAYER
      - opacity [7:0], compose operator [11:8], mix mode [15:12]
@@ -108,17 +112,17 @@ A command is one 64-bit word with its opcode in bits [63:60]. Bits that the tabl
      - PUSH_CLIP
      - first group [5:0], group count [14:8]
      - count
-     - count
+     - count x G
    * - 4
      - FILL
      - first group [5:0], group count [14:8]
      - count
-     - count
+     - count x G
    * - 5
      - POP_LAYER
      - none
      - 0
-     - 128
+     - 128 x G
    * - 6
      - POP_CLIP
      - none
@@ -128,7 +132,7 @@ A command is one 64-bit word with its opcode in bits [63:60]. Bits that the tabl
      - END_TILE
      - none
      - 0
-     - 128 for each open real layer
+     - 128 x G for each open real layer
    * - 8
      - CONFIG
      - value [31:0], selector [35:32]
@@ -233,7 +237,7 @@ A reserved mix mode is executed as normal and a reserved operator as source-over
 Event counters
 ==============
 
-Four 32-bit counters record the events below. They saturate at 2^32-1. The status beat carries counter k in tile_data[32k+31:32k].
+Four 32-bit counters record the events below. They saturate at 2^32-1. Only a counter clear and a reset set them to zero, so they run on across tiles. The status beat carries counter k in tile_data[32k+31:32k].
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +259,7 @@ Four 32-bit counters record the events below. They saturate at 2^32-1. The statu
      - encoding
      - a reserved opcode, CONFIG selector, mix mode or compose operator, and a PUSH_CLIP or FILL whose span is empty (count 0) or reaches past group 63 (first + count > 64)
 
-Each event is counted once, in command order. The sequence check and the encoding checks are made independently, so one command can count in both counters. For example, a FILL with count 0 and no tile open counts one sequence and one encoding event. A command that is consumed for a sequence event has no effect on the stacks, so it never also counts overflow or underflow. A span fault counts one encoding event per command, however many of its beats fall outside the tile.
+Each event is counted once, in command order. The sequence check and the encoding checks are made independently, so one command can count in both counters. For example, a FILL with count 0 and no tile open counts one sequence and one encoding event. CONFIG and the reserved opcodes are never sequence events. A command that is consumed for a sequence event has no effect on the stacks, so it never also counts overflow or underflow. A span fault counts one encoding event per command, however many of its beats fall outside the tile.
 
 The four counters are copied into the context's snapshot at END_TILE, including an END_TILE implied by a TILE_START with a tile open. The snapshot includes every event counted up to and including the command that ends the tile. A TILE_START that ends an open tile therefore has its sequence event in the snapshot of the tile it ends.
 
@@ -266,7 +270,7 @@ Stacks and spans
 Spans
 -----
 
-PUSH_CLIP and FILL take exactly ``count`` pixel beats (0 to 127), whatever the overflow policy, the tile state or the stack state. Beat i (from 0) belongs to group first+i. A beat whose group first+i is above 63 is taken and discarded, and nothing wraps to group 0. A command with count 0 takes no beat and does nothing except count its encoding event, so a PUSH_CLIP with count 0 pushes no level and needs no POP_CLIP.
+PUSH_CLIP and FILL take exactly ``count`` pixel beats (0 to 127), whatever the overflow policy, the tile state or the stack state. Beat i (from 0) belongs to group first+i. A beat whose group first+i is above 63 is taken and discarded, and nothing wraps to group 0. A command with count 0 takes no beat and does nothing except count its encoding event. A PUSH_CLIP with count 0 therefore pushes no level, and a later POP_CLIP pops the level that was on top before it.
 
 Pops and END_TILE
 -----------------
@@ -278,7 +282,7 @@ END_TILE pops every open real layer as POP_LAYER does, unwinds the virtual ones 
 Overflow policy
 ---------------
 
-A push beyond the stack makes a virtual level, which is kept only as a count. The layer stack and the clip stack each have their own virtual count, up to 255. Further pushes leave the count at 255 and are still counted as overflow events. Note that after more than 255 pushes beyond a stack, a later pop reaches a real level earlier than the pushes would suggest. A pop first unwinds the virtual count, and only a pop with no virtual level acts on a real one.
+A push beyond the stack makes a virtual level, which is kept only as a count. The layer stack and the clip stack each have their own virtual count, up to 255. Further pushes leave the count at 255 and are still counted as overflow events. A pop first unwinds the virtual count, and only a pop with no virtual level acts on a real one. Note that once a virtual count has saturated, the 256th pop after it reaches a real level, however many pushes went beyond the stack.
 
 The policy copied at TILE_START decides what the data does while a virtual level is on top.
 
@@ -310,7 +314,7 @@ The two stacks are independent, so a virtual layer never stops a clip level from
 Tile state
 ----------
 
-TILE_START with a tile open ends the open tile first, exactly as END_TILE would, and then starts the new tile. Any PUSH_LAYER, PUSH_CLIP, FILL, POP_LAYER, POP_CLIP or END_TILE with no tile open is consumed, with the pixel beats of a PUSH_CLIP or FILL. Both cases are sequence events. CONFIG and the reserved opcodes act the same way in and out of a tile.
+TILE_START with a tile open ends the open tile first, exactly as END_TILE would, and then starts the new tile. Any PUSH_LAYER, PUSH_CLIP, FILL, POP_LAYER, POP_CLIP or END_TILE with no tile open is consumed, with the pixel beats of a PUSH_CLIP or FILL, and changes nothing else. Both cases are sequence events. CONFIG and the reserved opcodes act the same way in and out of a tile. A tile that is still open when the command stream ends is never sent, because only END_TILE or the next TILE_START ends it.
 
 
 Arithmetic
@@ -454,50 +458,52 @@ Units
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 12 64
+   :widths: 20 30 50
 
    * - Module
      - Instances
      - Job
    * - ``comp_slice``
-     - 1
      - top level
+     - ports, write data of the lanes, bank ports
    * - ``comp_cmd_queue``
-     - 1
+     - ``u_cmd_queue``
      - four-entry command FIFO that decodes ahead, so back-to-back fills leave no bubble
    * - ``comp_stack_ctrl``
-     - 1
+     - ``u_stack_ctrl``
      - layer and clip stacks with their virtual counts, modes and opacities, written bits, configuration, counters, context ownership
    * - ``comp_pix_queue``
-     - 1
-     - skid buffer on ``pix_``, releases beats to the sequencer
+     - ``u_pix_queue``
+     - two-entry skid buffer on ``pix_``, which releases beats to the sequencer
    * - ``comp_bank_seq``
-     - 1
-     - read and write issue by the phase rule, pop pairs, scoreboard
+     - ``u_bank_seq``
+     - read and write issue by the phase rule, pop pairs, scoreboard, select and substitution for the lanes
    * - ``comp_bank_port``
-     - 6
-     - duplicated address, write enable and chip enable registers of one macro, and its wrapper
+     - ``u_color_c<ctx>_p<parity>`` (4), ``u_clip_p<parity>`` (2)
+     - address, write enable and chip enable registers of one macro, and its wrapper
    * - ``comp_sram_color``
-     - 4
+     - one in each color bank port
      - wrapper of ``fakeram_256x128``
    * - ``comp_sram_clip``
-     - 2
+     - one in each clip bank port
      - wrapper of ``fakeram7_256x32``
    * - ``comp_lane``
-     - ``LANES``
+     - ``lanes[n].u_lane``, n = 0 to ``LANES`` - 1
      - blend pipeline registers E1 to E8 of one lane
    * - ``comp_mul``
-     - one per product
-     - one rounding multiplier m(x, y)
+     - 32 in each lane
+     - one rounding multiplier m(x, y), split into two stages by the caller's register on t
    * - ``comp_drain``
-     - 1
+     - ``u_drain``
      - read of the finished context with its own select and substitution, status beat, skid buffer on ``tile_``
    * - ``comp_clock_gate``
-     - ``LANES`` + 2
-     - wrapper of ``ICGx1_ASAP7_75t_L``
+     - ``lanes[n].u_gate``, ``u_stack_ctrl.u_gate_ctx0`` and ``u_gate_ctx1``
+     - wrapper of ``ICGx1_ASAP7_75t_L``, ``LANES`` + 2 in all
    * - ``comp_reset_sync``
-     - 1
+     - ``u_reset_sync``
      - two-flop reset synchronizer
+
+The flow finds the macros through the instance names of their bank ports, so these names must not change.
 
 
 Pipeline and bank schedule
@@ -518,11 +524,11 @@ The edges of one read are numbered from the edge at which the SRAM samples the r
      - Register
      - Action
    * - -1
-     - bank port
-     - The sequencer issues the read. It loads the address and chip enable registers of the bank port, takes the pixel beat, samples the written bits and sets the bit of the word that the operation will write.
+     - bank port, pipeline entry 0
+     - The sequencer issues the read. It loads the address and chip enable registers of the bank port, takes the pixel beat and loads entry 0 of its control pipeline.
    * - 0
-     - none
-     - The SRAM samples the read address.
+     - select registers
+     - The SRAM samples the read address. The written bits of the read and the selects of the lanes are captured, and the bit of the word that the operation will write is set.
    * - 1
      - E1
      - rd_out is selected (4:1 among the color banks by context and parity, 2:1 among the clip banks by parity), substituted where the word is unwritten, and captured.
@@ -536,11 +542,14 @@ The edges of one read are numbered from the edge at which the SRAM samples the r
      - none
      - The SRAM samples the write.
 
-A product may take two stages, because one rounding multiplier at SS under the SLVT cap is estimated at 650 to 820 ps against about 630 ps of logic in a stage. In the table below, a product listed at register En is computed over the two stages that end at En.
+Stages of the lane
+------------------
+
+A rounding product does not fit one stage at SS under the SLVT cap, so every product takes two stages. ``comp_mul`` forms t = x*y + 128 in the first stage, the caller registers t, and the rounding (t + (t >> 8)) >> 8 follows in the second stage. The run record *Rounding multiplier alone at SS* gives the timing that decided this. In the table below, a product listed at register En is computed over the two stages that end at En, and "first half" names the register on its t.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 30 20 40
+   :widths: 8 26 18 48
 
    * - Register
      - Fill
@@ -549,67 +558,92 @@ A product may take two stages, because one rounding multiplier at SS under the S
    * - E1
      - words selected and substituted
      - same
-     - same. The top word waits two cycles for its parent and is scaled by the opacity while it waits.
+     - same
+   * - E2
+     - first half of ce
+     - first half of new
+     - first halves of P, Q, X, M = m(255 - ab, cs) and A, the differences ab (-) cb and as (-) cs, the branch bit of overlay or hard-light, Fa and Fb
    * - E3
-     - ce = m(cov, clip)
-     - new = m(cov, parent)
-     - P, Q, X, A, m(255 - ab, cs), and the products of overlay and hard-light
+     - ce
+     - new
+     - P, Q, X, M and A, first half of D
    * - E4
-     -
-     -
-     - B selected, cm saturated
+     - first half of s
+     - carried
+     - D, and B as selected by the mix mode
    * - E5
-     - s = m(src, ce)
-     -
-     -
+     - s, compose operands
+     - carried
+     - cm = M (+) B, compose operands
    * - E6
-     -
-     -
-     - m(cm, Fa), m(cb, Fb)
+     - first halves of m(s, 255) and m(d, 255 - s_a)
+     - carried
+     - first halves of m(cm, Fa) and m(cb, Fb)
    * - E7
-     - d' = s (+) m(d, 255 - s_a)
-     -
-     - co, sum and saturation
+     - d', the saturating sum of the two products
+     - carried
+     - co, the saturating sum of the two products
    * - E8
      - transport
      - transport
      - transport
 
-Before the lane RTL is fixed, one rounding multiplier is synthesized and timed alone at SS. If it fits one stage, the spare stage goes to transport.
+D is m(ab (-) cb, as (-) cs). Overlay and hard-light both use it, because the product does not depend on the order of its operands. The fill's ce and the pop's A share one multiplier, and the lane's operation code selects the operands.
+
+The fill is composed in the same two products as a pop, as source-over of s with the factors Fa = 255 and Fb = 255 - s_a. This is exact, because m(s, 255) = s for every s.
+
+The top word of a pop enters E1 ahead of its parent. It is scaled by the opacity on its way (first half at E2, cs and as at E3) and held until the parent is at E1. The wait is ``TOP_WAIT`` cycles, 2 at four lanes, and 4 at two lanes, where the scaled word is held to E5.
+
+Sequencer control
+-----------------
+
+The sequencer decides at each edge whether to issue, from registers only: the active operation, the phase bit, the pixel queue's occupancy and the nine entries of its control pipeline. The written bits are not part of that decision.
+
+The written bits of a read are looked up in the cycle after issue, with the address in pipeline entry 0, and captured at edge 0. This is equivalent to sampling them at issue. Any set that the lookup could newly see belongs to a write still in flight to the same word, which the scoreboard has already excluded, and a clear registered at the issue edge belongs to a later operation.
+
+The bit of the word that an operation writes is set at edge 0 of its read. A clear is registered at the edge at which its operation becomes active in the sequencer (PUSH_LAYER, PUSH_CLIP) and applied at the next edge. TILE_START clears all layer bits of its context and copies the configuration into it at the edge after it executes. A clear wins over a set in the same edge.
+
+Note that the bank pipeline model of the section Model checking clears a PUSH_CLIP's level when its first group issues, and the RTL clears it earlier, when the PUSH_CLIP becomes active. The two are equivalent. An operation becomes active only at or after the edge at which the one before it issues its last read. That read captures its written bits no later than the edge at which the clear is applied, and a capture takes the bits as they stood before its edge, so the read never sees the clear.
+
+PUSH_LAYER and END_TILE each take one sequencer cycle, and such a one-cycle operation is followed by one bubble. A tile's first fill issues two edges after its TILE_START executes.
+
+END_TILE places an end token in the control pipeline behind the last read of its pops. The token moves down the pipeline like a read, and the context becomes full at the edge at which it reaches the write slot, which is the edge of the tile's last write.
+
+Each bank port loads its address register every cycle, from the write if there is one, else from the drain read, else from the sequencer read. The phase rule and the context states keep these three apart, so the priority never has to decide between two live requests.
 
 Phase rule
 ----------
 
-A free-running phase bit toggles every cycle. A bank of parity p is read only when its SRAM edge is in phase p, and written only in the other phase. Because L is odd, a group read in phase p is written in the other phase, so a read and a write never meet in one bank, whatever stalls come in between. A fill streams the groups of its span in order, one per cycle, so the parities alternate and no cycle is lost within the span. The first read of a span waits one cycle if its group's parity does not match the phase. The clip banks follow the same rule, and a fill's layer read and clip read issue in the same cycle.
+A free-running phase bit toggles every cycle. A bank of parity p is read only when its SRAM edge is in phase p, and written only in the other phase. Because L is odd, a group read in phase p is written in the other phase, so a read and a write never meet in one bank, whatever stalls come in between. At four lanes a fill streams the groups of its span in order, one per cycle, so the parities alternate and no cycle is lost within the span. The first read of a span then waits one cycle if its group's parity does not match the phase. The clip banks follow the same rule, and a fill's layer read and clip read issue in the same cycle.
 
 Pop pairs
 ---------
 
-A pop reads two groups as a pair: top g, top g+1, parent g and parent g+1 in four consecutive cycles, with g even. The pair is issued only when none of the four words has a write in flight, and its four reads are never separated. That gives 4 cycles per two groups, half the fill rate, and 128 cycles for a POP_LAYER. The write of group g lands nine cycles after the read of parent g.
+A pop reads two groups as a pair: top g, top g+1, parent g and parent g+1, with g even. The pair is issued only when none of the four words has a write in flight, and its four reads are never separated. At four lanes the reads take four consecutive cycles, and the write of group g lands nine cycles after the read of parent g.
 
 Scoreboard
 ----------
 
-A read waits while a write to the same bank word is in flight. A write whose read issued at edge -1 is sampled by the SRAM at edge 9, so a read of the same word may issue at edge 9 at the earliest. The scoreboard therefore holds the nine writes in flight, each with its bank and address, and stalls the issue of a read that matches one of them. Read-after-write to a group stays in order, and the stalled read returns the written value. After a short span, even a full-tile command can wait.
+A read waits while a write to the same bank word is in flight. A write whose read issued at edge -1 is sampled by the SRAM at edge 9, so a read of the same word may issue at edge 9 at the earliest. The scoreboard therefore holds the nine writes in flight, each with its context, level and group, and stalls the issue of a read that matches one of them. A color read is compared with the color writes of its context and layer, a clip read with the clip writes of its level, and the start of a pop pair with the writes to both of its layers in both of its groups. Read-after-write to a group stays in order, and the stalled read returns the written value. After a short span, even a full-tile command can wait.
 
 Two lanes
 ---------
 
-With ``LANES`` = 2, a group passes the two lanes in two cycles, pixels 0 and 1 first, then pixels 2 and 3. Reads issue only in even cycles and writes land only in odd cycles, so a bank still never sees a read and a write together. The second half skips the E8 transport register. The write data is {second half from E7, first half from E8}, so L stays 9. A pop pair then takes 8 cycles, with its four reads in even cycles.
+With ``LANES`` = 2, a group passes the two lanes in two cycles, pixels 0 and 1 first, then pixels 2 and 3. Reads issue only in even cycles and writes land only in odd cycles, so a bank still never sees a read and a write together. The sequencer holds pixels 2 and 3 for one cycle after the select, because rd_out is valid for one cycle only. The second half skips the E8 transport register, and the write data is {second half from E7, first half from E8}, so L stays 9. A pop pair takes 8 cycles, with its four reads in even cycles.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Operation, whole tile
-     - ``LANES`` = 4
      - ``LANES`` = 2
+     - ``LANES`` = 4
    * - FILL or PUSH_CLIP of 64 groups
+     - 128 cycles
      - 64 cycles
-     - 128 cycles
    * - POP_LAYER
-     - 128 cycles
      - 256 cycles
+     - 128 cycles
 
 Both widths sustain one pixel per lane per cycle on fills and half that on pops. ``LANES`` = 3 is not legal, because a group of four pixels cannot be divided among three lanes in a word that has no write mask.
 
@@ -631,17 +665,17 @@ Each of the two contexts is in one of four states.
      - when a TILE_START takes it
    * - composing
      - at TILE_START
-     - when its last write lands after END_TILE has retired
+     - when its end token reaches the write slot after END_TILE has retired
    * - full
-     - when its last write lands
+     - at the edge of its last write
      - when the drain takes it
    * - draining
      - when the drain takes it
      - when the beat with tile_last is accepted
 
-A TILE_START waits until a context is free. END_TILE retires as soon as its pops have issued, without waiting for their writes, so the next tile starts on the other context without a gap.
+A TILE_START waits until a context is free. END_TILE retires as soon as its pops have issued, without waiting for their writes, so the next tile starts on the other context without a gap. Contexts are taken and drained in strict alternation.
 
-The drain takes full contexts in the order of their TILE_START. It reads groups 0 to 63 of layer 0, one per cycle, from banks that nobody writes. A 2:1 select by parity picks between the draining context's two banks (the context is fixed for the whole drain), and the drain substitutes unwritten words with the context's own layer-0 bits and clear color. The beats go through a skid buffer of at least three entries, and each entry carries its tile index and flags. The beat formats are given in the interface description.
+The drain reads groups 0 to 63 of layer 0 of the full context, one per cycle, from banks that nobody writes. A 2:1 select by parity picks between the draining context's two banks (the context is fixed for the whole drain), and the drain substitutes unwritten words with the context's own layer-0 bits and clear color. The beats go through a skid buffer of four beats, whose output register drives ``tile_data``, ``tile_index``, ``tile_status`` and ``tile_last``. Each entry carries its tile index and flags. The drain issues a read only when the buffer has room for it and for every read still in flight, so ``tile_ready`` can fall in any cycle. The beat formats are given in the interface description.
 
 .. include:: model_checking.rst
 
@@ -674,9 +708,9 @@ Setup is checked at SS, 0.63 V, 100 C, and hold at SS and FF, both with 5% on-ch
 Reset
 =====
 
-``rst_n`` is asynchronous and active low at the port. It passes the two-flop synchronizer in ``comp_reset_sync`` and becomes ``rst_sync``, active high. Every other flop has a synchronous reset from ``rst_sync``, because no ASAP7 scan flop has an asynchronous reset. Each clock gate ORs ``rst_sync`` into its enable, so state behind a gate is cleared too. ``cmd_ready``, ``pix_ready`` and ``tile_valid`` are gated by ``rst_sync`` and are low for the whole reset.
+``rst_n`` is asynchronous and active low at the port. It passes the two-flop synchronizer in ``comp_reset_sync`` and becomes ``rst_sync``, active high. Every control flop (valid bits, pointers, states, counters, configuration and context copies) has a synchronous reset from ``rst_sync``, because no ASAP7 scan flop has an asynchronous reset. Flops that carry only data have no reset. Each of them is qualified by a control flop that has one, and the testbench's runs from a random start state check that no output depends on them. Each clock gate ORs ``rst_sync`` into its enable, so state behind a gate is cleared too. ``cmd_ready``, ``pix_ready`` and ``tile_valid`` are gated by ``rst_sync`` and are low for the whole reset.
 
-The block is in reset from just after the second rising edge of ``clk`` after ``rst_n`` falls to just after the second edge after it rises. Every flop takes its reset value at the first edge inside that interval, the third after ``rst_n`` falls. The block has one clock and one reset domain, so a reset always acts on the whole block. The interface description gives the effect at the ports edge by edge.
+The block is in reset from just after the second rising edge of ``clk`` after ``rst_n`` falls to just after the second edge after it rises. Every flop with a reset takes its reset value at the first edge inside that interval, the third after ``rst_n`` falls. The block has one clock and one reset domain, so a reset always acts on the whole block. The interface description gives the effect at the ports edge by edge.
 
 After reset both contexts are free, no tile is open, the stacks, queues and drain are empty, every written bit is clear, and the configuration and counters hold their reset values. The SRAM contents are not reset. They need not be, because every word is unwritten.
 
@@ -700,7 +734,7 @@ The minimum low time of ``rst_n`` is 12 cycles of ``clk``. It covers everything 
    * - total
      - 12
 
-In the RTL every flop is cleared at the third edge after ``rst_n`` falls, so the bound holds with margin. The reset of the neighbouring units and of their streams is an integration rule, given in the interface description.
+In the RTL every flop with a reset is cleared at the third edge after ``rst_n`` falls, so the bound holds with margin. The reset of the neighbouring units and of their streams is an integration rule, given in the interface description.
 
 
 Scan and clock gates
@@ -708,9 +742,9 @@ Scan and clock gates
 
 In synthesis every flop except the synchronizer's two is replaced by a scan flop (``SDFHx1_ASAP7_75t_L``). After global placement the scan flops are stitched by location into 24 chains, from ``scan_in[i]`` to ``scan_out[i]``. The synchronizer flops are on no chain. ``scan_en`` drives the scan enable of every scan flop and the SE pin of every clock gate. In the RTL, ``scan_out`` is tied low, so that the RTL, the netlist and the LEF have the same ports.
 
-The chain length follows from the flop count. The plan counts 8,000 to 10,000 flops, which gives 334 to 417 flops per chain against the specification's limit of 600 flops per chain. The 24 chains hold up to 14,400 flops before the limit is reached. One load of a 417-flop chain takes 4.2 us at the shift clock.
+The chain length follows from the flop count. The first synthesis counts about 6,900 flops at two lanes, which gives about 290 flops per chain against the specification's limit of 600 flops per chain.
 
-``comp_clock_gate`` instantiates ``ICGx1_ASAP7_75t_L`` with ENA = enable | ``rst_sync`` and SE = ``scan_en``. One gate is placed on the pipeline registers of each lane and one on the state of each context (written bits, clear color, policy and status enable copies, tile index, counter snapshot).
+``comp_clock_gate`` instantiates ``ICGx1_ASAP7_75t_L`` with ENA = enable | ``rst_sync`` and SE = ``scan_en``. One gate is placed on the pipeline registers of each lane, enabled while any read is in entries 1 to 8 of the control pipeline. One gate is placed on the state of each context (written bits, clear color, policy and status enable copies, tile index, counter snapshot), enabled in the cycles that set, clear or copy it. At two lanes that is four gates.
 
 
 Floorplan
@@ -725,27 +759,27 @@ The die is a 2:1 rectangle, long in the direction of the data flow from west to 
 
    core area = (standard-cell area + 6,320 um2) / 0.54
 
-The macro area is 4 x 16.72 x 84 um (``fakeram_256x128``) plus 2 x 8.36 x 42 um (``fakeram7_256x32``), which is 5,617.9 + 702.2 = 6,320 um2. The core is placed 2.16 um (eight rows) inside the die on every side, which leaves room for pin access. The die is 2:1, and the core is derived from it.
+The macro area is 4 x 16.72 x 84 um (``fakeram_256x128``) plus 2 x 8.36 x 42 um (``fakeram7_256x32``), which is 5,617.9 + 702.2 = 6,320 um2. The core is placed 2.16 um (eight rows) inside the die on every side, which leaves room for pin access. The die is 2:1, and the core is derived from it, with its height rounded to whole rows of 0.27 um.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
-   * - Size at the planned 7,500 um2 of cells
+   * - Size at the planned 6,920 um2 of cells
      - Value
    * - core area
-     - (7,500 + 6,320) / 0.54 = 25,593 um2
+     - (6,920 + 6,320) / 0.54 = 24,519 um2
    * - core
-     - 228.42 x 112.05 um (415 rows of 0.27 um)
+     - 223.56 x 109.62 um (406 rows), 24,507 um2
    * - die
-     - 232.74 x 116.37 um, 2:1
+     - 227.88 x 113.94 um, 2:1
 
 The outline is fixed at RTL freeze from the synthesized cell area, by the same formula.
 
 Macro row
 ---------
 
-The six macros form one row flush with the south edge of the core, all in R0 with their pins facing west. Each macro has a channel of 8 um on its west side for pin access and hold buffers. From west to east, the row holds the two clip banks stacked in one column (even parity to the south), then the color banks of context 0 (even, odd) and of context 1 (even, odd).
+The six macros form one row flush with the south edge of the core, all in R0 with their pins facing west. Each macro has a channel of 8.1 um (150 sites) on its west side for pin access and hold buffers. From west to east, the row holds the two clip banks stacked in one column (even parity to the south), then the color banks of context 0 (even, odd) and of context 1 (even, odd).
 
 .. list-table::
    :header-rows: 1
@@ -755,25 +789,25 @@ The six macros form one row flush with the south edge of the core, all in R0 wit
      - x from the west edge of the row (um)
      - y (um)
    * - clip, even
-     - 8.00
+     - 8.10
      - 0
    * - clip, odd
-     - 8.00
+     - 8.10
      - 42.00
    * - color, context 0, even
-     - 24.36
+     - 24.56
      - 0
    * - color, context 0, odd
-     - 49.08
+     - 49.38
      - 0
    * - color, context 1, even
-     - 73.80
+     - 74.20
      - 0
    * - color, context 1, odd
-     - 98.52
+     - 99.02
      - 0
 
-The row is 8 + 8.36 + 4 x (8 + 16.72) = 115.24 um wide and 84 um high. Its east edge is 12 um west of the east edge of the core.
+The row is 5 x 8.1 + 8.36 + 4 x 16.72 = 115.74 um wide and 84 um high. Its east edge is 16.2 um west of the east edge of the core, and its west edge is snapped to the site grid.
 
 Regions
 -------
@@ -786,35 +820,33 @@ Regions
      - Place, at the planned size
      - Contents
    * - lanes
-     - west of the row, full core height, 101.18 um wide
+     - west of the row, full core height, 91.58 um wide
      - the lanes, the pixel queue, the slices
    * - strip
-     - above the row, 115.24 x 28.05 um
+     - above the row, 115.74 x 25.62 um
      - command queue, stack controller, bank sequencer, bank port registers, next to the control pins at the top of the macros
    * - drain
-     - east of the row, full core height, 12 um wide
+     - east of the row, full core height, 16.2 um wide
      - drain and its skid buffer, next to the ``tile_`` pins
 
-The lane region is what remains of the core width, so it grows with the corrected size.
+The lane region is what remains of the core width, so it follows the outline when the size is corrected at RTL freeze.
 
 Pins
 ----
 
-The ports give 427 signal pins, 255 on the west edge and 172 on the east edge. On the west edge, the ``pix_`` pins sit in lane order from south to north next to the slices, then the ``cmd_`` pins, ``rst_n`` and the scan inputs, and ``clk`` at the top of the lane region. On the east edge, ``tile_data`` runs in bit order from south to north, followed by ``tile_index``, the flags and handshake, and ``scan_out``. Along 116 um of edge, the 255 west pins use about one M4 track in nine.
+The ports give 427 signal pins, 255 on the west edge and 172 on the east edge. On the west edge, the ``pix_`` pins sit in pixel order from south to north next to the slices, each pixel's coverage above its color. Above them come the pixel handshake, ``clk``, ``rst_n``, ``scan_en``, the ``cmd_`` pins and the scan inputs. On the east edge, ``tile_data`` runs in bit order from south to north, followed by ``tile_index``, the handshake and flags, and ``scan_out``. Along 114 um of edge, the 255 west pins use about one M4 track in nine.
 
 Routing over the macro row
 --------------------------
 
 M1 to M4 are blocked over the macros, so M6 is the only horizontal signal layer there. The 84 um of row height hold 1,312 M6 tracks at the 64 nm pitch. The via stacks that carry the M5 straps up to the M8 mesh and the clock drops on M7 block an estimated 400 of them, which leaves roughly 900 free.
 
-Each color bank's 128-bit read bus runs west to the lanes and east to the drain, and the 128-bit write bus runs east from the lanes to the color banks. Over the clip column and over each of the first three color banks, the cut crosses the read buses of all four color banks once each and the write bus, that is 4 x 128 + 128 = 640 tracks. The clip buses stay west of the color banks. That leaves about 260 tracks free over the row.
+Each color bank's 128-bit read bus runs west to the lanes and east to the drain, and the 128-bit write bus runs east from the lanes to the color banks. Over the clip column and over each of the first three color banks, the cut crosses the read buses of all four color banks once each and the write bus, that is 4 x 128 + 128 = 640 tracks. The clip buses stay west of the color banks. That leaves about 260 tracks free over the row. The bus widths do not depend on ``LANES``.
 
 Slices
 ------
 
-The blend pipeline registers are placed in slice regions, one for each lane, channel and bit, which gives 4 x 4 x 8 = 128 slices. Slice k holds the registers E1 to E8 of bit k = 32*lane + 8*channel + b, with E1 and E8 at its east end next to the row. The slices are stacked from south to north in the order of the color banks' data pins, so no slice's wires cross another's.
-
-The data pins span 0.05 to 36.6 um (rd_out) and 39.2 to 75.8 um (wd_in) on a 0.288 um pitch. To keep every slice within that band, a slice is 76 / 128 = 0.59 um high at most, which rounds down to two rows (0.54 um). The stack is then 128 x 0.54 = 69.12 um high, from the south edge of the core, and each slice is as wide as the lane region. The regions let other logic in, so the placer puts the multipliers around and above the registers. Slice registers stay in their regions through repair, routing and ECO.
+The blend pipeline registers are placed in slice regions, one for each lane, channel and bit, which gives ``LANES`` x 4 x 8 = 64 slices at two lanes. Each slice holds the registers E1 to E8 of its bit, with E1 and E8 at its east end next to the row. The slices are stacked from the south edge of the core in the order of the color banks' data pins, so that no slice's wires cross another's. The flow's slice script sets the exact order within that rule and the height of a slice. The regions let other logic in, so the placer puts the multipliers around and above the registers. Slice registers stay in their regions through repair, routing and ECO, and ``scripts/check_slices.tcl`` checks this on the database.
 
 
 Power grid
@@ -826,7 +858,7 @@ The grid has rails on M1 and M2, straps on M5 and M6, and a mesh on M8 and M9. T
 Clock tree
 ==========
 
-The clock enters on the west edge at the top of the lane region. A trunk on M6, with a non-default rule of double width and double spacing, runs east through the strip above the macro row. Drops on M7 run south from it, and branches feed the lanes, the channels, the strip and the drain. The SRAM clock pins are connected to the register tree after CTS rather than to a tree of their own. Their pins sit at the top of each macro, next to the trunk.
+The clock enters on the west edge near the top of the lane region. A trunk on M6, with a non-default rule of double width and double spacing, runs east through the strip above the macro row. Drops on M7 run south from it, and branches feed the lanes, the channels, the strip and the drain. The SRAM clock pins are connected to the register tree after CTS rather than to a tree of their own. Their pins sit at the top of each macro, next to the trunk.
 
 The insertion delay is at most 350 ps at SS, which is the specification's limit. The plan aims at 300 ps, so that the SRAM clock pins added after CTS and the later repair fit inside the limit. The stage budget below assumes at most 30 ps of skew between launching and capturing registers.
 
@@ -900,8 +932,98 @@ Inputs are driven by ``BUFx2_ASAP7_75t_L`` and ``clk`` by ``BUFx4_ASAP7_75t_L``,
 Size, threshold voltage and power
 =================================
 
-The plan's count at four lanes is about 55,000 to 60,000 cells before repair: 140 rounding multipliers of about 300 cells, 8,000 to 10,000 flops with the two-stage products, the selects and sums, and the hold buffers. The requirements' 50,000 cells is an estimate, and the specification's ceiling is 100,000 cells. ``LANES`` is set at the first synthesis to the legal value whose count comes nearest to 50,000, and the planned size is then corrected to that first synthesis count. The run records give the measured counts at both widths.
+The requirements estimate 50,000 cells, and the specification's ceiling is 100,000 cells. ``LANES`` was set at the first synthesis to the legal value whose cell count came nearest to 50,000. Four lanes gave far more than the plan's estimate, because a rounding product maps to about 430 cells and every product takes two stages, and two lanes came nearest. The run record *First synthesis at both lane counts* gives the counts at both widths. The planned size is corrected to that synthesis at two lanes: 55,200 cells and 6,920 um2 of standard cells, without the macros and before repair. The floorplan above is derived from it.
 
 SLVT cells are at most 35% of all cells. Flops and clock buffers are LVT, and a script counts the share.
 
 The macros take about 14.4 mW, that is 3.0 mW for each color bank and 1.2 mW for each clip bank, plus the logic, whose power comes from the activity of the testbench's workload run. The static IR drop is at most 3% per rail.
+
+
+Verification
+============
+
+The reference model ``model/comp_model.py`` is the executable form of the sections Commands to Arithmetic, and the RTL must match it bit for bit. Where the plan left a choice, the model made it, and those sections state the result: the independent encoding and sequence checks, stack commands with no tile open, a PUSH_CLIP with count 0, pops after a saturated virtual count, when the counters are cleared, the index on the status beat, the copy of the status enable at TILE_START, and a tile that is still open at the end of a stream. ``tests/gen_cases.py`` writes the test cases of ``tests/cases/`` from the model, and ``make cases`` regenerates them.
+
+Testbench
+---------
+
+``tb/comp_slice_tb.sv`` runs one case per simulation and checks every tile beat (data, index, ``tile_status`` and ``tile_last``) against the model's output. In every run it also checks that no handshake completes and ``cmd_ready``, ``pix_ready`` and ``tile_valid`` are low during reset, that no control output is unknown after reset, and that ``tile_`` holds its beat until it is accepted. The sources keep their valids high through each reset, so the first command and pixel beat are offered in the first cycle after it. ``make bench`` runs the list below at ``LANES`` = 2, and ``make bench-lanes4`` runs ``+case=short`` and ``+case=workload`` at four lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Run
+     - What it checks
+   * - ``+case=workload``
+     - Eight tiles of back-to-back full-tile fills with both sources at full rate and ``tile_ready`` high. It prints ``FIGURE fill_pixels_per_lane_cycle`` and checks the pixel stalls between full-tile spans. It gives the activity for power.
+   * - ``+case=modes +seed=2 +gap=20 +ready=toggle``
+     - Every mix code with every compose code, reserved codes included, on opaque and translucent layers at several opacities, with ``tile_ready`` toggling every cycle.
+   * - ``+case=overflow +seed=3 +gap=20 +ready=stall``
+     - Nine layers and nine clips under each policy, pops past empty and saturated virtual counts, with stalls of 200 to 1,700 cycles on ``tile_ready``.
+   * - ``+case=review +seed=4 +gap=10 +ready=boundary``
+     - The design review's failing cases and the Murphi counterexamples, span faults, counter clear and every reserved code. ``tile_ready`` is held low over each tile's last beats until the command port has waited 200 cycles, so a TILE_START waits for a context.
+   * - ``+case=clip +seed=5 +gap=30 +ready=random``
+     - Nested clips with partial spans at every level, reused levels, writes to only even or only odd groups, and short clip spans filled at once at every level.
+   * - ``+case=random_1 +seed=6 +gap=30 +ready=random``
+     - A random stream of legal and illegal commands.
+   * - ``+case=random_2 +seed=7 +gap=20 +ready=mixed``
+     - A second random stream, with the ready pattern changing from tile to tile.
+   * - ``+case=random_3 +seed=8 +gap=25 +ready=random +verilator+rand+reset+2``
+     - A third random stream, started from random flop values.
+   * - ``+test=reset_fill +case=review +next=random_1 +seed=9 +gap=10 +ready=random``
+     - Reset in the middle of a fill, then ``random_1`` from the first cycle after it.
+   * - ``+test=reset_drain +case=short +next=clip +seed=10``
+     - Reset at every cycle from three cycles before the first tile beat to three cycles after that tile's last beat, each time after a restart of the case, then ``short`` and ``clip`` in full.
+   * - ``+test=reset_long +case=modes +next=short +seed=11 +gap=10 +ready=stall``
+     - A reset of 3,000 cycles after a third of the pixel beats.
+   * - ``+test=reset_fill +case=workload +next=overflow +seed=12 +gap=5 +ready=boundary +verilator+rand+reset+2``
+     - Reset in a fill from random flop values, with ``tile_ready`` held low over tile ends.
+
+Every reset in these runs holds ``rst_n`` low for exactly the minimum reset length, except the long pulse of ``reset_long``. The block has one clock and one reset domain, so there is no crossing to reset in, and the drain run covers every cycle of the transfer on ``tile_``.
+
+Two checks are weaker than their rules, because the pixel queue takes beats ahead of their command. The fill rate is timed from the ninth beat of a run of full-tile fills to its end. The rule that END_TILE retires at once (design review DR-05) is checked as the pixel-port stall between full-tile spans, against the rule given under Throughput in the interface description.
+
+The workload gives these figures. The stall is the time for which ``pix_ready`` stays low at each tile boundary of the workload, between the last full-tile fill of one tile and the first of the next.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - ``LANES``
+     - ``fill_pixels_per_lane_cycle``
+     - Stall at a tile boundary (cycles)
+     - Stated cycles of the commands between
+   * - 2
+     - 1.0000
+     - 261
+     - 261
+   * - 4
+     - 1.0000
+     - 132
+     - 133
+
+Unit tests and proofs
+---------------------
+
+``make unit`` runs the model's own test (``tests/unit/model``), an Icarus sweep of ``comp_mul`` over all 65,536 input pairs (``tests/unit/mul``), an SBY proof of ``comp_mul`` against the rounding formula for every input on smtbmc with z3 (``tests/formal``), and the blend lane against the reference formulas at ``TOP_WAIT`` 2 and 4 (``tests/unit/lane``). ``make model`` runs the Murphi models of the section Model checking, outside CI. Their counterexamples are sequences of ``+case=review``.
+
+Mutants
+-------
+
+Sign-off's mutants check passes its bar. Three kinds of surviving mutant are known and are not detectable at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why no test can catch it
+   * - A context clock gate without its reset input
+     - The state behind the gate is rewritten at TILE_START before it is used.
+   * - The reset value of the composing context (``cur_ctx``)
+     - The two contexts are symmetric, so which one a tile takes after reset is not visible at the ports.
+   * - Extra bank reads with the sequencer's ``issue`` stuck at 1
+     - They are idle reads whose data no output uses.
+
+Two earlier survivors led to new tiles in ``+case=clip``. A written bit set on the neighbouring group is caught by tiles 0x0610 and 0x0611, which write only even or only odd groups of each layer and clip level. A clip scoreboard compare on the wrong level, or a clip scoreboard that never hits, is caught by tile 0x0605, which fills a short clip span at once at every level. That tile needs the pixel beats with no gaps, so the ``+case=clip`` run has ``+gap=0``, because with gaps the fill's read comes after the clip write has landed.
