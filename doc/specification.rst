@@ -1011,7 +1011,7 @@ Unit tests and proofs
 Mutants
 -------
 
-Sign-off's mutants check passes its bar. Three kinds of surviving mutant are known and are not detectable at the ports.
+Sign-off's mutants check passes its bar. Four kinds of surviving mutant are known and are not detectable at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -1025,5 +1025,7 @@ Sign-off's mutants check passes its bar. Three kinds of surviving mutant are kno
      - The two contexts are symmetric, so which one a tile takes after reset is not visible at the ports.
    * - Extra bank reads with the sequencer's ``issue`` stuck at 1
      - They are idle reads whose data no output uses.
+   * - A clip scoreboard compare of entry 6, or of another entry that at two lanes holds only operations issued an odd number of cycles before a read
+     - At ``LANES`` = 2 every read issues in an even cycle, so those entries can never match a read. The compare is needed at ``LANES`` = 4.
 
-Two earlier survivors led to new tiles in ``+case=clip``. A written bit set on the neighbouring group is caught by tiles 0x0610 and 0x0611, which write only even or only odd groups of each layer and clip level. A clip scoreboard compare on the wrong level, or a clip scoreboard that never hits, is caught by tile 0x0605, which fills a short clip span at once at every level. That tile needs the pixel beats with no gaps, so the ``+case=clip`` run has ``+gap=0``, because with gaps the fill's read comes after the clip write has landed.
+Two earlier survivors led to new tiles in ``+case=clip``. A written bit set on the neighbouring group is caught by tiles 0x0610 and 0x0611, which write only even or only odd groups of each layer and clip level. A clip scoreboard that never hits is caught by tile 0x0605, which fills clip spans of one to eight groups at once at every level. That tile needs the pixel beats with no gaps, so the ``+case=clip`` run has ``+gap=0``, because with gaps the fill's read comes after the clip write has landed.

@@ -505,13 +505,15 @@ def case_clip():
     # Fill a short clip span at once at every level, so the clip scoreboard must match each level
     case.clear_counters()
     case.start(0x0605)
-    for level in range(8):
-        first = case.rng.randrange(0, 60)
-        count = case.rng.randrange(1, 5)
-        case.clip(first, count)
-        case.fill(first, count, "opaque", "full")
-    for level in range(8):
-        case.add(pop_clip())
+    for round in range(2):
+        for level in range(8):
+            first = case.rng.randrange(0, 52)
+            count = 1 + (level + 3 * round) % 8
+            skip = case.rng.randrange(0, count)
+            case.clip(first, count)
+            case.fill(first + skip, count - skip, "opaque", "full")
+        for level in range(8):
+            case.add(pop_clip())
     case.add(end_tile())
 
     # Write only even or only odd groups of each layer and clip level
