@@ -12,12 +12,15 @@ module comp_bank_port #(
     input              wr,
     input  [7:0]       wr_addr,
     input  [WIDTH-1:0] wd,
-    output [WIDTH-1:0] rd_data
+    output [WIDTH-1:0] rd_data,
+    output [WIDTH-1:0] seq_data
 );
 
     reg [7:0] addr_q;
     reg       we_q;
     reg       ce_q;
+    reg       seq_q;
+    reg       seq_valid_q;
 
     // Enables of this macro alone
     always @(posedge clk) begin
@@ -27,6 +30,17 @@ module comp_bank_port #(
         end else begin
             ce_q <= wr | seq_rd | drain_rd;
             we_q <= wr;
+        end
+    end
+
+    // Mark the cycle in which rd_out holds a sequencer read
+    always @(posedge clk) begin
+        if (rst_sync) begin
+            seq_q <= 1'b0;
+            seq_valid_q <= 1'b0;
+        end else begin
+            seq_q <= seq_rd & ~wr & ~drain_rd;
+            seq_valid_q <= seq_q;
         end
     end
 
@@ -61,5 +75,9 @@ module comp_bank_port #(
             );
         end
     endgenerate
+
+    // Gate the read word at the macro, so that the lanes OR the banks together
+    // instead of steering a wide select across the macro row.
+    assign seq_data = rd_data & {WIDTH{seq_valid_q}};
 
 endmodule

@@ -47,8 +47,8 @@ module comp_bank_seq #(
     output     [7:0]      clip_rd_addr,
     output     [1:0]      clip_wr,
     output     [7:0]      clip_wr_addr,
-    input      [511:0]    color_rd_data,
-    input      [63:0]     clip_rd_data,
+    input      [127:0]    color_rd_word,
+    input      [31:0]     clip_rd_word,
 
     // Lane inputs
     output                lane_enable,
@@ -338,7 +338,6 @@ module comp_bank_seq #(
         for (lane = 0; lane < LANES; lane = lane + 1) begin : lane_input
             reg [2:0]             op_q;
             reg                   ctx_q;
-            reg                   parity_q;
             reg                   color_bit_q;
             reg                   clip_bit_q;
             reg                   clip_use_q;
@@ -359,7 +358,6 @@ module comp_bank_seq #(
 
             always @(posedge clk) begin
                 ctx_q <= pipe_ctx[0];
-                parity_q <= pipe_group[0];
                 color_bit_q <= color_bit;
                 clip_bit_q <= clip_bit;
                 clip_use_q <= issue_clip_use;
@@ -377,14 +375,8 @@ module comp_bank_seq #(
             for (part = 0; part < HALVES; part = part + 1) begin : pixel
                 localparam PIXEL = lane + LANES * part;
 
-                wire [31:0] word_c0p0 = color_rd_data[32 * PIXEL +: 32];
-                wire [31:0] word_c0p1 = color_rd_data[128 + 32 * PIXEL +: 32];
-                wire [31:0] word_c1p0 = color_rd_data[256 + 32 * PIXEL +: 32];
-                wire [31:0] word_c1p1 = color_rd_data[384 + 32 * PIXEL +: 32];
-                wire [31:0] word_ctx0 = parity_q ? word_c0p1 : word_c0p0;
-                wire [31:0] word_ctx1 = parity_q ? word_c1p1 : word_c1p0;
-                wire [31:0] word_bank = ctx_q ? word_ctx1 : word_ctx0;
-                wire [7:0]  clip_bank = parity_q ? clip_rd_data[32 + 8 * PIXEL +: 8] : clip_rd_data[8 * PIXEL +: 8];
+                wire [31:0] word_bank = color_rd_word[32 * PIXEL +: 32];
+                wire [7:0]  clip_bank = clip_rd_word[8 * PIXEL +: 8];
                 wire [7:0]  clip_read_value = clip_bit_q ? clip_bank : 8'h00;
 
                 assign word_value[32 * part +: 32] = color_bit_q ? word_bank : subst_word;

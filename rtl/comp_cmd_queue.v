@@ -32,10 +32,31 @@ module comp_cmd_queue (
     localparam FLAGS = 14;
     localparam WIDTH = 36 + FLAGS;
 
-    // Decode the incoming command
-    wire [3:0] opcode = cmd_data[63:60];
-    wire [5:0] first = cmd_data[5:0];
-    wire [6:0] count = cmd_data[14:8];
+    // Register the port ahead of the decode
+    // The binner's budget leaves too little of the cycle for the span check, so
+    // the command is held one cycle, and that register counts as a queue entry.
+    reg        input_valid;
+    reg [39:0] input_data;
+    reg [2:0]  fill_count;
+
+    wire accept = cmd_valid & cmd_ready;
+
+    always @(posedge clk) begin
+        if (rst_sync)
+            input_valid <= 1'b0;
+        else
+            input_valid <= accept;
+    end
+
+    always @(posedge clk) begin
+        if (cmd_ready)
+            input_data <= {cmd_data[63:60], cmd_data[35:0]};
+    end
+
+    // Decode the held command
+    wire [3:0] opcode = input_data[39:36];
+    wire [5:0] first = input_data[5:0];
+    wire [6:0] count = input_data[14:8];
     wire [7:0] span_end = {2'b00, first} + {1'b0, count};
 
     wire is_tile_start = opcode == 4'd1;
@@ -49,9 +70,9 @@ module comp_cmd_queue (
     wire is_reserved = (opcode == 4'd0) | (opcode > 4'd8);
     wire span_empty = count == 7'd0;
     wire span_bad = span_empty | (span_end > 8'd64);
-    wire mix_reserved = cmd_data[15:12] > 4'd8;
-    wire compose_reserved = cmd_data[11:8] > 4'd12;
-    wire config_reserved = cmd_data[35:32] > 4'd3;
+    wire mix_reserved = input_data[15:12] > 4'd8;
+    wire compose_reserved = input_data[11:8] > 4'd12;
+    wire config_reserved = input_data[35:32] > 4'd3;
 
     wire [FLAGS-1:0] flags = {
         is_tile_start,
@@ -70,21 +91,21 @@ module comp_cmd_queue (
         config_reserved
     };
 
-    wire [WIDTH-1:0] incoming = {flags, cmd_data[35:0]};
+    wire [WIDTH-1:0] incoming = {flags, input_data[35:0]};
 
     // Four entries, written at the tail and read at the head
     reg [WIDTH-1:0] entry0;
     reg [WIDTH-1:0] entry1;
     reg [WIDTH-1:0] entry2;
     reg [WIDTH-1:0] entry3;
-    reg [2:0]       fill_count;
     reg [1:0]       head;
     reg [1:0]       tail;
 
-    wire push = cmd_valid & cmd_ready;
+    wire push = input_valid;
 
-    // Write the free tail entry whether or not a command is offered, so that cmd_valid steers only the pointers
-    wire [3:0] write_entry = {4{cmd_ready}} & (4'b0001 << tail);
+    // Write the free tail entry whether or not a command is held, so that input_valid steers only the pointers
+    wire tail_free = fill_count != 3'd4;
+    wire [3:0] write_entry = {4{tail_free}} & (4'b0001 << tail);
 
     always @(posedge clk) begin
         if (write_entry[0])
@@ -123,7 +144,7 @@ module comp_cmd_queue (
     end
 
     // No transfer while in reset
-    assign cmd_ready = (fill_count != 3'd4) & ~rst_sync;
+    assign cmd_ready = ({1'b0, fill_count} + {3'b000, input_valid} < 4'd4) & ~rst_sync;
 
     assign head_valid = fill_count != 3'd0;
     assign head_data = head_entry[35:0];

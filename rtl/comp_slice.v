@@ -197,7 +197,10 @@ module comp_slice #(
     wire [1:0]          clip_wr;
     wire [7:0]          clip_wr_addr;
     wire [511:0]        color_rd_data;
-    wire [63:0]         clip_rd_data;
+    wire [511:0]        color_seq_data;
+    wire [63:0]         clip_seq_data;
+    wire [127:0]        color_seq_word = color_seq_data[127:0] | color_seq_data[255:128] | color_seq_data[383:256] | color_seq_data[511:384];
+    wire [31:0]         clip_seq_word = clip_seq_data[31:0] | clip_seq_data[63:32];
     wire                lane_enable;
     wire [3*LANES-1:0]  lane_op;
     wire [32*LANES-1:0] lane_word;
@@ -247,8 +250,8 @@ module comp_slice #(
         .clip_rd_addr  (clip_rd_addr),
         .clip_wr       (clip_wr),
         .clip_wr_addr  (clip_wr_addr),
-        .color_rd_data (color_rd_data),
-        .clip_rd_data  (clip_rd_data),
+        .color_rd_word (color_seq_word),
+        .clip_rd_word  (clip_seq_word),
         .lane_enable   (lane_enable),
         .lane_op       (lane_op),
         .lane_word     (lane_word),
@@ -355,7 +358,8 @@ module comp_slice #(
         .wr         (color_wr[0]),
         .wr_addr    (color_wr_addr),
         .wd         (color_wd),
-        .rd_data    (color_rd_data[127:0])
+        .rd_data    (color_rd_data[127:0]),
+        .seq_data   (color_seq_data[127:0])
     );
 
     comp_bank_port #(
@@ -370,7 +374,8 @@ module comp_slice #(
         .wr         (color_wr[1]),
         .wr_addr    (color_wr_addr),
         .wd         (color_wd),
-        .rd_data    (color_rd_data[255:128])
+        .rd_data    (color_rd_data[255:128]),
+        .seq_data   (color_seq_data[255:128])
     );
 
     comp_bank_port #(
@@ -385,7 +390,8 @@ module comp_slice #(
         .wr         (color_wr[2]),
         .wr_addr    (color_wr_addr),
         .wd         (color_wd),
-        .rd_data    (color_rd_data[383:256])
+        .rd_data    (color_rd_data[383:256]),
+        .seq_data   (color_seq_data[383:256])
     );
 
     comp_bank_port #(
@@ -400,7 +406,8 @@ module comp_slice #(
         .wr         (color_wr[3]),
         .wr_addr    (color_wr_addr),
         .wd         (color_wd),
-        .rd_data    (color_rd_data[511:384])
+        .rd_data    (color_rd_data[511:384]),
+        .seq_data   (color_seq_data[511:384])
     );
 
     // Clip banks, never read by the drain
@@ -416,7 +423,8 @@ module comp_slice #(
         .wr         (clip_wr[0]),
         .wr_addr    (clip_wr_addr),
         .wd         (clip_wd),
-        .rd_data    (clip_rd_data[31:0])
+        .rd_data    (),
+        .seq_data   (clip_seq_data[31:0])
     );
 
     comp_bank_port #(
@@ -431,7 +439,8 @@ module comp_slice #(
         .wr         (clip_wr[1]),
         .wr_addr    (clip_wr_addr),
         .wd         (clip_wd),
-        .rd_data    (clip_rd_data[63:32])
+        .rd_data    (),
+        .seq_data   (clip_seq_data[63:32])
     );
 
 endmodule
