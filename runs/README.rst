@@ -1,0 +1,78 @@
+Run records
+===========
+
+Each run that decided something has a short record beside this table, with its layout picture where it reached placement. Figures are at the SS corner (WC libraries, 0.63 V, 100 C) unless a record says otherwise. WNS and TNS are setup slack in the ``func`` mode, hold is the worst hold slack, overflow is global-route overflow and DRC the detailed router's count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 01
+     - 5bf95d7
+     - synthesis, LANES 4 and 2
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 10,659.5 and 6,916.5
+     - 01-first-synthesis.rst
+   * - 02
+     - before the lane RTL
+     - global placement, failed (GPL-0304)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+     - 02-slice-placement.rst
+   * - 03
+     - between 927d265 and 6b24a13
+     - slice step, failed (160 lane registers unnamed)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 10,659.5 (four lanes)
+     - 03-lane-register-names.rst
+   * - 04 before
+     - 49aafd9
+     - detailed placement
+     - -229.0
+     - -4.14
+     - not timed
+     - not run
+     - not run
+     - 7,542.5
+     - 04-placement-two-lanes.rst
+   * - 04 after
+     - 0ccb3b6
+     - detailed placement
+     - +11.0
+     - 0.00
+     - +7.3 (ideal clock)
+     - not run
+     - not run
+     - 7,437.7
+     - 04-placement-two-lanes.rst
+   * - 05
+     - 0ccb3b6
+     - detailed placement, early sign-off
+     - +11.0
+     - 0.00
+     - +7.3 (ideal clock)
+     - not run
+     - not run
+     - 7,437.7
+     - 05-early-sign-off.rst
