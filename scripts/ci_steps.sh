@@ -2,7 +2,7 @@
 # CI steps of comp_slice
 set -uo pipefail
 
-steps=(unit bench-lanes4 signoff-function gpl signoff-early check-floorplan)
+steps=(unit bench-lanes4 signoff-function gpl signoff-early "check-floorplan CHECK_DB=build/flow/gpl.odb")
 passed=0
 failed=0
 failures=""
@@ -10,7 +10,7 @@ failures=""
 for step in "${steps[@]}"; do
     echo "=== CI step: $step ($(date -u +%H:%M:%S))"
     start=$SECONDS
-    if make --no-print-directory "$step"; then
+    if make --no-print-directory $step; then
         passed=$((passed + 1))
         echo "=== CI step $step passed in $((SECONDS - start)) s"
     else
