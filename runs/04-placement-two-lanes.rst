@@ -51,6 +51,15 @@ After: commit 0ccb3b6 for the RTL, with the flow scripts of the commit that adds
 
 The die is 227.88 x 113.94 um with a core of 223.56 x 109.62 um at 54.0% starting utilization, and 57% after placement (design area 13,898 um2). The scan stitch made 24 chains, 23 of 290 flops and one of 287, with all 6,957 scan flops on a chain. ``scripts/check_floorplan.tcl`` and ``scripts/check_slices.tcl`` pass on the placed database, with all 2,680 slice registers inside their regions.
 
+The floorplan check was seen to fail once, on a copy of the global placement database in which ``u_color_c0_p1`` was turned to MX, and exited with status 1::
+
+    FAIL: u_color_c0_p1.color_bank.u_sram.u_macro is PLACED in MX
+    FAIL: u_color_c0_p1.color_bank.u_sram.u_macro sits on the core's south edge or on the bank below
+    FAIL: u_color_c0_p1.color_bank.u_sram.u_macro has a soft keep-out over its channel
+    check_floorplan: 3 checks failed
+
+``signoff run --early`` on the global placement database gives SIGNOFF PARTIAL with lock, placement (taps), exceptions, constrained and sdc passing, once the SRAMs' early check derate was raised from 0.90 to 1.10 (at 0.90 the sdc check failed: "the derate helps, by 10%").
+
 The picture shows the macro row on the south edge (the two clip banks stacked in the west column, then the four color banks), lane 0's slice registers in red and lane 1's in blue, in columns by stage, west of the row.
 
 Not checked here: the clock tree, hold with a real clock, the fast corner, routing and everything after it. The hold figure above is with an ideal clock.
