@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/synth/comp_slice.v"
+synth = "build/flow/synth.v"
 odb = "build/flow/final/comp_slice.odb"
 gds = "build/flow/final/comp_slice.gds"
 

@@ -28,7 +28,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
     regexp {_ASAP7_75t_(SL|L|R)$} $name -> vt
     incr by_vt($vt)
-    if {[regexp {^(DFF|SDF|ASYNC_DFF)} $name]} {
+    if {[regexp {^(DFF|SDF)} $name]} {
         incr flops
     }
 }

@@ -8,7 +8,7 @@ read_db $flow_dir/slices.odb
 read_constraints func
 source $platform/setRC.tcl
 
-# Place the cells, slice registers in their regions
+# Place the cells around the fixed slice registers
 global_placement -timing_driven -routability_driven -density $place_density
 
 # Stitch the chains by location

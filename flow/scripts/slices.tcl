@@ -107,6 +107,8 @@ proc region_rows {box} {
 }
 
 # Place the channel registers first, then the lane-wide ones around their band's middle
+# The registers are placed here and set FIRM, and no region object is created, because the
+# global placer treats every region as a fence and would keep the multipliers out of the slices.
 set placed 0
 foreach pass {slice lane} {
     dict for {key members} $registers {
