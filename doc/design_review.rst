@@ -79,7 +79,7 @@ Bench runs are named by their plusargs (``+case=review``), and the reset runs ar
      - One multiply-and-round at SS does not fit the logic budget of a stage under the SLVT cap.
      - serious
      - A product may take two stages within L = 9. The bank select moves into E0 to E1, the opacity into the top word's wait, and the last sum into the last product's stage.
-     - Run record *Rounding multiplier alone at SS* (every product takes two stages), tests/unit/mul, the proof in tests/formal, placed timing record (planned)
+     - Run record *Rounding multiplier alone at SS* (every product takes two stages), tests/unit/mul, the proof in tests/formal, run record *Placement at two lanes* (placed WNS +11.0 ps at SS)
    * - DR-14
      - The plan's cell count left about 1,500 cells for hold buffers, sums, selects and substitution, far below what they need.
      - serious
@@ -89,17 +89,17 @@ Bench runs are named by their plusargs (``+case=review``), and the reset runs ar
      - The clock trunk was planned on M7, which runs vertically.
      - minor
      - The trunk runs on M6 in the strip above the macro row, with drops on M7.
-     - CTS record with the insertion delay at SS (planned)
+     - CTS record with the insertion delay at SS (planned, not yet run)
    * - DR-16
      - E1 and E8 could not be both slice registers and per-bank registers at the macro pins.
      - minor
      - E1 (after the select) and E8 sit at the east end of the slices, and the drain has its own read register.
-     - scripts/check_slices.tcl on the placed and the routed database (planned)
+     - scripts/check_slices.tcl on the placed database (run record *Placement at two lanes*); on the routed database it is planned, not yet run
    * - DR-17
      - A 2:1 core gives a die of about 1.97:1.
      - minor
      - The die is 2:1 and the core is derived from it.
-     - scripts/check_floorplan.tcl in CI (planned)
+     - scripts/check_floorplan.tcl in CI, on the global placement database
    * - R2-1
      - A reset in the middle of a FILL leaves the pixel stream out of step, and the block cannot recover because ``pix_`` has no framing.
      - serious

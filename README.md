@@ -41,7 +41,7 @@ Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PAS
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI checks (the test command of .ci/run): unit tests, `make bench-lanes4`, `signoff run --only lock,design,bench,mutants`, the flow through global placement, `signoff run --early` on the placed database and the floorplan check |
+| `make ci` | the CI checks (about 21 minutes on 15 cores from a clean checkout) (the test command of .ci/run): unit tests, `make bench-lanes4`, `signoff run --only lock,design,bench,mutants`, the flow through global placement, `signoff run --early` on the placed database and the floorplan check |
 | `make bench` | the twelve testbench runs in Verilator at the chosen LANES = 2 |
 | `make unit` | the model self-test, the exhaustive multiplier test and its sby proof, the blend lane test |
 | `make cases` | regenerates tests/cases from the reference model |
