@@ -71,7 +71,7 @@ var
   clip_level: level_t;
   new_level: level_t;
 
--- Helpers
+-- Shared procedures
 
 function pending(bank: bank_t; level: level_t; group: group_t): boolean;
 begin

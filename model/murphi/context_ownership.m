@@ -71,7 +71,7 @@ var
   out_tile: tile_t;
   out_step: step_t;
 
--- Queue helpers
+-- Queue procedures
 
 procedure flight_push(kind: flight_kind_t; context: context_t);
 begin
