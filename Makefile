@@ -12,6 +12,7 @@ include model/model.mk
 include flow/flow.mk
 
 .PHONY: help cases unit unit-model unit-mul unit-lane signoff-function signoff-early ci
+.PHONY: signoff signoff-tool signoff-own check-insertion check-vt check-vt-fault
 
 help:
 	@echo "make ci              CI checks: unit tests, sign-off function checks, flow through global placement, early sign-off, floorplan check"
@@ -47,6 +48,43 @@ signoff-function:
 # Constraints and taps on the placed database
 signoff-early: gpl
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(FLOW_DIR)/gpl.odb --out build/signoff/early
+
+# Own checks on the final database
+FINAL_DB = $(FINAL_DIR)/comp_slice.odb
+FINAL_SPEF = $(FINAL_DIR)/comp_slice.spef
+
+check-insertion: $(FINAL_DB)
+	CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) $(OPENROAD_RUN) scripts/check_insertion.tcl
+
+check-vt: $(FINAL_DB)
+	COUNT_INPUT=$(FINAL_DB) $(OPENROAD_RUN) flow/scripts/count_cells.tcl
+
+# Show that the share check fails on a netlist that is mostly SLVT
+check-vt-fault:
+	! COUNT_INPUT=tests/cases/slvt_heavy.v $(OPENROAD_RUN) flow/scripts/count_cells.tcl
+
+# Full sign-off: the flow to GDS, every check of the sign-off command, then the own scripts
+OWN_CHECKS := check-slices check-floorplan check-insertion check-vt
+signoff: gds
+	@start=$$SECONDS; \
+	$(MAKE) --no-print-directory signoff-tool; tool=$$?; \
+	$(MAKE) --no-print-directory -k signoff-own; own=$$?; \
+	echo "signoff: sign-off command exit $$tool, own checks exit $$own, $$((SECONDS - start)) s"; \
+	test $$tool -eq 0 -a $$own -eq 0
+
+signoff-tool:
+	@mkdir -p build/signoff
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/full 2>&1 | tee build/signoff/full.log
+
+signoff-own:
+	@mkdir -p build/signoff; failed=""; \
+	for check in $(OWN_CHECKS); do \
+		echo "=== own check: $$check"; \
+		$(MAKE) --no-print-directory $$check CHECK_DB=$(FINAL_DB) > build/signoff/own_$$check.log 2>&1 || failed="$$failed $$check"; \
+		tail -3 build/signoff/own_$$check.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks: all passed"
 
 # Continuous integration
 ci:

@@ -963,7 +963,7 @@ Testbench
      - Nine layers and nine clips under each policy, pops past empty and saturated virtual counts, with stalls of 200 to 1,700 cycles on ``tile_ready``.
    * - ``+case=review +seed=4 +gap=10 +ready=boundary``
      - The design review's failing cases and the Murphi counterexamples, span faults, counter clear and every reserved code. ``tile_ready`` is held low over each tile's last beats until the command port has waited 200 cycles, so a TILE_START waits for a context.
-   * - ``+case=clip +seed=5 +gap=30 +ready=random``
+   * - ``+case=clip +seed=5 +gap=0 +ready=random``
      - Nested clips with partial spans at every level, reused levels, writes to only even or only odd groups, and short clip spans filled at once at every level.
    * - ``+case=random_1 +seed=6 +gap=30 +ready=random``
      - A random stream of legal and illegal commands.

@@ -1,10 +1,12 @@
-# Compositor slice implementation flow through placement
+# Compositor slice implementation flow
 
 FLOW_DIR ?= build/flow
 FLOW_LOGS = $(FLOW_DIR)/logs
+FLOW_STAMPS = $(FLOW_DIR)/stamps
 FLOW_THREADS ?= 8
 RTL_DIR ?= rtl
 CHECK_DB ?= $(FLOW_DIR)/placed.odb
+FINAL_DIR = $(FLOW_DIR)/final
 
 # Synthesis in ORFS
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 is
@@ -21,14 +23,40 @@ ORFS_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Own stages in OpenROAD
 # A stage's database is removed when the stage fails, so that make never builds on it.
 OPENROAD_RUN := openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
-FLOW_TCL := flow/settings.tcl flow/scripts/libraries.tcl flow/scripts/lefs.tcl flow/scripts/constraints.tcl
+FLOW_TCL := flow/settings.tcl flow/scripts/libraries.tcl flow/scripts/corners.tcl flow/scripts/lefs.tcl flow/scripts/constraints.tcl
 define run_stage
 	@mkdir -p $(FLOW_LOGS)
 	@echo "flow: $(1)"
 	FLOW_DIR=$(FLOW_DIR) bash -o pipefail -c '$(OPENROAD_RUN) flow/scripts/$(1).tcl 2>&1 | tee $(FLOW_LOGS)/$(1).log' || { rm -f $@; exit 1; }
 endef
 
-.PHONY: synth floorplan pdn scan slices gpl place picture check-floorplan check-slices
+# Content stamps
+# A stage reruns when the content of its inputs changes, not their dates, so a checkout laid
+# anew over a kept build folder reruns nothing. Each stamp holds the checksums of the stage's
+# files and of the stamp before it, and is rewritten only when they change.
+define content_stamp
+$(FLOW_STAMPS)/$(1).sum: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo "LANES=$(LANES) THREADS=$(FLOW_THREADS)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: inputs of $(1) changed"; fi
+endef
+
+$(eval $(call content_stamp,synth,$(sort $(wildcard $(RTL_DIR)/*.v)) flow/config.mk flow/scripts/synth_names.tcl flow/scripts/count_cells.tcl))
+$(eval $(call content_stamp,floorplan,$(FLOW_STAMPS)/synth.sum flow/scripts/floorplan.tcl $(FLOW_TCL)))
+$(eval $(call content_stamp,pdn,$(FLOW_STAMPS)/floorplan.sum flow/scripts/pdn.tcl $(FLOW_TCL)))
+$(eval $(call content_stamp,scan,$(FLOW_STAMPS)/pdn.sum flow/scripts/scan.tcl $(FLOW_TCL)))
+$(eval $(call content_stamp,slices,$(FLOW_STAMPS)/scan.sum flow/scripts/slices.tcl flow/scripts/slice_rule.tcl $(FLOW_TCL)))
+$(eval $(call content_stamp,gpl,$(FLOW_STAMPS)/slices.sum flow/scripts/gpl.tcl flow/scripts/stitch.tcl constraints/comp_slice_func.sdc $(FLOW_TCL)))
+$(eval $(call content_stamp,place,$(FLOW_STAMPS)/gpl.sum flow/scripts/place.tcl constraints/comp_slice_func.sdc $(FLOW_TCL)))
+$(eval $(call content_stamp,cts,$(FLOW_STAMPS)/place.sum flow/scripts/cts.tcl $(FLOW_TCL)))
+$(eval $(call content_stamp,postcts,$(FLOW_STAMPS)/cts.sum flow/scripts/postcts.tcl $(FLOW_TCL)))
+$(eval $(call content_stamp,grt,$(FLOW_STAMPS)/postcts.sum flow/scripts/grt.tcl $(FLOW_TCL)))
+$(eval $(call content_stamp,drt,$(FLOW_STAMPS)/grt.sum flow/scripts/drt.tcl $(FLOW_TCL)))
+$(eval $(call content_stamp,eco,$(FLOW_STAMPS)/drt.sum flow/scripts/eco.tcl $(FLOW_TCL)))
+$(eval $(call content_stamp,final,$(FLOW_STAMPS)/eco.sum flow/scripts/final.tcl $(FLOW_TCL)))
+$(eval $(call content_stamp,gds,$(FLOW_STAMPS)/final.sum))
+
+.PHONY: FORCE synth floorplan pdn scan slices gpl place cts postcts grt drt eco final gds picture check-floorplan check-slices
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -37,34 +65,67 @@ scan: $(FLOW_DIR)/scan.odb
 slices: $(FLOW_DIR)/slices.odb
 gpl: $(FLOW_DIR)/gpl.odb
 place: $(FLOW_DIR)/placed.odb
+cts: $(FLOW_DIR)/cts.odb
+postcts: $(FLOW_DIR)/postcts.odb
+grt: $(FLOW_DIR)/grt.odb
+drt: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/eco.odb
+final: $(FINAL_DIR)/comp_slice.odb
+gds: $(FINAL_DIR)/comp_slice.gds
 
 # Synthesis takes only the period from the SDC (ABC_CLOCK_PERIOD_IN_PS), so an SDC edit reruns
 # the stages from global placement on, and not synthesis.
-$(FLOW_DIR)/synth.v: $(wildcard $(RTL_DIR)/*.v) flow/config.mk flow/scripts/synth_names.tcl
+$(FLOW_DIR)/synth.v: $(FLOW_STAMPS)/synth.sum
 	@mkdir -p $(FLOW_LOGS)
 	@echo "flow: synthesis"
+	rm -rf $(ORFS_RESULTS) $(FLOW_DIR)/logs/asap7 $(FLOW_DIR)/objects/asap7
 	$(ORFS_MAKE) synth
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 	COUNT_INPUT=$@ bash -o pipefail -c '$(OPENROAD_RUN) flow/scripts/count_cells.tcl 2>&1 | tee $(FLOW_LOGS)/synth_count.log' || { rm -f $@; exit 1; }
 
-$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth.v flow/scripts/floorplan.tcl $(FLOW_TCL)
+$(FLOW_DIR)/floorplan.odb: $(FLOW_STAMPS)/floorplan.sum | $(FLOW_DIR)/synth.v
 	$(call run_stage,floorplan)
 
-$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/floorplan.odb flow/scripts/pdn.tcl $(FLOW_TCL)
+$(FLOW_DIR)/pdn.odb: $(FLOW_STAMPS)/pdn.sum | $(FLOW_DIR)/floorplan.odb
 	$(call run_stage,pdn)
 
-$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/pdn.odb flow/scripts/scan.tcl $(FLOW_TCL)
+$(FLOW_DIR)/scan.odb: $(FLOW_STAMPS)/scan.sum | $(FLOW_DIR)/pdn.odb
 	$(call run_stage,scan)
 
-$(FLOW_DIR)/slices.odb: $(FLOW_DIR)/scan.odb flow/scripts/slices.tcl flow/scripts/slice_rule.tcl $(FLOW_TCL)
+$(FLOW_DIR)/slices.odb: $(FLOW_STAMPS)/slices.sum | $(FLOW_DIR)/scan.odb
 	$(call run_stage,slices)
 
-$(FLOW_DIR)/gpl.odb: $(FLOW_DIR)/slices.odb flow/scripts/gpl.tcl flow/scripts/stitch.tcl constraints/comp_slice_func.sdc $(FLOW_TCL)
+$(FLOW_DIR)/gpl.odb: $(FLOW_STAMPS)/gpl.sum | $(FLOW_DIR)/slices.odb
 	$(call run_stage,gpl)
 
-$(FLOW_DIR)/placed.odb: $(FLOW_DIR)/gpl.odb flow/scripts/place.tcl constraints/comp_slice_func.sdc $(FLOW_TCL)
+$(FLOW_DIR)/placed.odb: $(FLOW_STAMPS)/place.sum | $(FLOW_DIR)/gpl.odb
 	$(call run_stage,place)
 	COUNT_INPUT=$@ bash -o pipefail -c '$(OPENROAD_RUN) flow/scripts/count_cells.tcl 2>&1 | tee $(FLOW_LOGS)/place_count.log' || { rm -f $@; exit 1; }
+
+$(FLOW_DIR)/cts.odb: $(FLOW_STAMPS)/cts.sum | $(FLOW_DIR)/placed.odb
+	$(call run_stage,cts)
+
+$(FLOW_DIR)/postcts.odb: $(FLOW_STAMPS)/postcts.sum | $(FLOW_DIR)/cts.odb
+	$(call run_stage,postcts)
+
+$(FLOW_DIR)/grt.odb: $(FLOW_STAMPS)/grt.sum | $(FLOW_DIR)/postcts.odb
+	$(call run_stage,grt)
+
+$(FLOW_DIR)/route.odb: $(FLOW_STAMPS)/drt.sum | $(FLOW_DIR)/grt.odb
+	$(call run_stage,drt)
+
+$(FLOW_DIR)/eco.odb: $(FLOW_STAMPS)/eco.sum | $(FLOW_DIR)/route.odb
+	$(call run_stage,eco)
+
+$(FINAL_DIR)/comp_slice.odb: $(FLOW_STAMPS)/final.sum | $(FLOW_DIR)/eco.odb
+	$(call run_stage,final)
+
+# Stream out with the platform's layer map through ORFS, which finds the LEFs from its results folder
+$(FINAL_DIR)/comp_slice.gds: $(FLOW_STAMPS)/gds.sum | $(FINAL_DIR)/comp_slice.odb
+	@echo "flow: gds"
+	cp $(FINAL_DIR)/comp_slice.def $(ORFS_RESULTS)/6_final.def
+	$(ORFS_MAKE) do-klayout_tech do-klayout do-gds-merged 2>&1 | tee $(FLOW_LOGS)/gds.log
+	cp $(ORFS_RESULTS)/6_1_merged.gds $@
 
 # Picture of the placed design, lanes' slice registers in color
 picture: $(FLOW_DIR)/placed.png

@@ -25,3 +25,32 @@ set scan_chain_limit 600
 # Routing
 set signal_layers {M1 M7}
 set supply_layers {M8 M9}
+
+# Cells barred from repair and the tree
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+
+# Clock tree
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+
+# Timing repair after the tree
+set setup_margin 10
+set hold_margin 12
+
+# Global routing
+set signal_route_layers M2-M7
+set clock_route_layers M4-M7
+set routing_adjustment 0.25
+
+# Detailed routing
+set route_end_iteration 64
+
+# Timing ECO on the routed database
+set eco_hold_floor 0
+set eco_setup_margin 5
+set eco_hold_margin 5
+
+# Fill
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

@@ -1,0 +1,104 @@
+# Compositor slice clock tree
+
+source flow/settings.tcl
+source flow/scripts/corners.tcl
+source flow/scripts/constraints.tcl
+set flow_dir $::env(FLOW_DIR)
+read_db $flow_dir/placed.odb
+read_constraints func
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Take the SRAM clock pins off the clock net
+# The tree builder would put the six macros on a tree of their own, clocked well ahead of the
+# flops. They are hung on the register tree once it is built.
+set clock_net [[$block findBTerm clk] getNet]
+set macro_clocks {}
+foreach pin [$clock_net getITerms] {
+    if {[[[$pin getInst] getMaster] isBlock]} {
+        lappend macro_clocks $pin
+        $pin disconnect
+    }
+}
+puts "cts: [llength $macro_clocks] SRAM clock pins taken off [$clock_net getName]"
+
+# Estimate clock wires as on M5
+# The platform's clock estimate is 51 ohm/um, while the tree is routed on M5 and above.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Build the tree
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+
+# Find the leaf nets that no clock gate lies ahead of
+proc ungated_leaf {net} {
+    set driver [$net getFirstOutput]
+    while {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return 0
+        }
+        set upstream [$input getNet]
+        if {[$upstream getBTerms] ne "" && [[lindex [$upstream getBTerms] 0] getName] eq "clk"} {
+            return 1
+        }
+        set driver [$upstream getFirstOutput]
+    }
+    return 0
+}
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set flops 0
+    foreach sink [$net getITerms] {
+        if {[string match SDF* [[[$sink getInst] getMaster] getName]]} {
+            incr flops
+        }
+    }
+    if {$flops && [ungated_leaf $net]} {
+        lappend leaves $net
+    }
+}
+puts "cts: [llength $leaves] ungated leaf nets"
+
+# Hang each SRAM clock pin on the nearest ungated leaf net
+foreach pin $macro_clocks {
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    set best_distance 1e12
+    foreach net $leaves {
+        set driver [[$net getFirstOutput] getInst]
+        lassign [$driver getLocation] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $pin connect $best
+    puts "cts: [[$pin getInst] getName] clock on [$best getName], driver [format %.1f [expr {$best_distance / 1000.0}]] um away"
+}
+
+# Legalize the clock buffers
+detailed_placement
+check_placement -verbose
+global_connect
+write_db $flow_dir/cts.odb
+
+# Report the tree at SS and FF
+set ::clock_tree_built 1
+read_constraints func
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min

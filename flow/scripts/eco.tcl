@@ -1,0 +1,69 @@
+# Compositor slice timing ECO on the routed database
+
+source flow/settings.tcl
+source flow/scripts/corners.tcl
+source flow/scripts/constraints.tcl
+set flow_dir $::env(FLOW_DIR)
+read_db $flow_dir/route.odb
+set ::clock_tree_built 1
+read_constraints func
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Extract the routed wires
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+unset_case_analysis [get_ports scan_en]
+set hold_slack [sta::worst_slack_cmd min]
+set_case_analysis 0 [get_ports scan_en]
+set setup_slack [sta::worst_slack_cmd max]
+puts [format "eco: extracted slack %.1f ps setup, %.1f ps hold (scan_en free)" [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $hold_slack]]
+
+# Record each cell's master and place
+proc cell_states {block} {
+    set states {}
+    foreach inst [$block getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $states
+}
+
+# Repair the misses and reroute only the nets that the repair touched
+if {$setup_slack < 0 || $hold_slack < [sta::time_ui_sta $eco_hold_floor]} {
+    set before [cell_states $block]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal
+    set_case_analysis 0 [get_ports scan_en]
+    detailed_placement
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+            continue
+        }
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: [dict size $touched] nets rerouted"
+    global_route -end_incremental
+    detailed_route -output_drc $flow_dir/reports/eco_violations.rpt \
+        -droute_end_iter $route_end_iteration -verbose 1
+    global_connect
+} else {
+    puts "eco: nothing to repair"
+}
+write_db $flow_dir/eco.odb

@@ -1,0 +1,22 @@
+# Compositor slice fill and final views
+
+source flow/settings.tcl
+source flow/scripts/libraries.tcl
+set flow_dir $::env(FLOW_DIR)
+read_db $flow_dir/eco.odb
+file mkdir $flow_dir/final
+
+# Fill the empty sites
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Write the database, DEF and netlist before extraction
+write_db $flow_dir/final/comp_slice.odb
+write_def $flow_dir/final/comp_slice.def
+write_verilog $flow_dir/final/comp_slice.v
+
+# Extract the routed wires
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_dir/final/comp_slice.spef
