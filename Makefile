@@ -10,6 +10,7 @@ SIGNOFF_THREADS ?= 8
 include tb/bench.mk
 include model/model.mk
 include flow/flow.mk
+include flow/handoff.mk
 
 .PHONY: help cases unit unit-model unit-mul unit-lane signoff-function signoff-early ci
 .PHONY: signoff signoff-tool signoff-own check-insertion check-vt check-vt-fault
