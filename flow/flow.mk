@@ -127,11 +127,14 @@ $(FINAL_DIR)/comp_slice.gds: $(FLOW_STAMPS)/gds.sum | $(FINAL_DIR)/comp_slice.od
 	$(ORFS_MAKE) do-klayout_tech do-klayout do-gds-merged 2>&1 | tee $(FLOW_LOGS)/gds.log
 	cp $(ORFS_RESULTS)/6_1_merged.gds $@
 
-# Picture of the placed design, lanes' slice registers in color
-picture: $(FLOW_DIR)/placed.png
+# Pictures of the placed and the final design, lanes' slice registers in color, clock buffers in black
+picture: $(FLOW_DIR)/placed.png $(FINAL_DIR)/comp_slice.png
 
 $(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.odb flow/scripts/picture.py
 	klayout -zz -rd def=$(FLOW_DIR)/placed.def -rd png=$@ -r flow/scripts/picture.py
+
+$(FINAL_DIR)/comp_slice.png: $(FINAL_DIR)/comp_slice.odb flow/scripts/picture.py
+	klayout -zz -rd def=$(FINAL_DIR)/comp_slice.def -rd png=$@ -r flow/scripts/picture.py
 
 # Checks on the placed database, or on another one given as CHECK_DB
 check-floorplan: $(CHECK_DB)

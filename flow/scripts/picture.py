@@ -1,4 +1,4 @@
-# Layout picture of a placed database
+# Layout picture of a placed or routed database
 
 import os
 import re
@@ -26,6 +26,7 @@ die_layer = picture.layer(1, 0)
 macro_layer = picture.layer(2, 0)
 cell_layer = picture.layer(3, 0)
 lane_layers = [picture.layer(10 + lane, 0) for lane in range(4)]
+clock_layer = picture.layer(4, 0)
 lane_name = re.compile(r"^(.*u_lane[^.]*)\.")
 top = design.top_cell()
 canvas.shapes(die_layer).insert(top.bbox())
@@ -37,6 +38,8 @@ for instance in top.each_inst():
     found = lane_name.match(name)
     if master.startswith("fakeram"):
         layer = macro_layer
+    elif name.startswith("clkbuf"):
+        layer = clock_layer
     elif master.startswith("SDF") and found:
         layer = lane_layers[int(re.findall(r"\d+", found.group(1))[-1]) % 4]
     else:
@@ -46,7 +49,7 @@ for instance in top.each_inst():
 # Render the layers in flat colors
 view = pya.LayoutView()
 view.show_layout(picture, True)
-colors = {1: None, 2: 0x606060, 3: 0xb0b0b0, 10: 0xd62728, 11: 0x1f77b4, 12: 0x2ca02c, 13: 0xff7f0e}
+colors = {1: None, 2: 0x606060, 3: 0xb0b0b0, 4: 0x000000, 10: 0xd62728, 11: 0x1f77b4, 12: 0x2ca02c, 13: 0xff7f0e}
 nodes = view.begin_layers()
 while not nodes.at_end():
     node = nodes.current().dup()
