@@ -8,7 +8,7 @@ Compositor slice integration
 Hand-off views
 ==============
 
-The views are built from the final routed database into build/handoff/ by ``make handoff``. That target is planned and not yet in the Makefile, because the flow ends at placement so far.
+The views are built from the final routed database into build/handoff/ by ``make handoff``. The hand-off guide describes how each view is written and what the timing models leave out.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +37,7 @@ Placing the block
 
 You place each of the four instances in R0 or MX, so that the inputs stay on the west edge and tile out on the east edge. Place the rasterizer against the west edge of its slice, because the ``pix_`` budget assumes an adjacent source. The binner can be further away, and writeback sits east of the slices.
 
-The block uses M1 to M7 for signals and M8 and M9 for its power grid. The LEF blocks every layer over the block except at the pins, so the top routes no signal across it.
+The block uses M1 to M7 for signals and M8 and M9 for its power grid. The LEF blocks M1 to M8 over the block except at the signal pins, so the top routes no signal across it. The block's M9 straps are its supply pins, and the top lays its own M9 straps on them.
 
 
 Port budgets
