@@ -11,6 +11,7 @@ include tb/bench.mk
 include model/model.mk
 include flow/flow.mk
 include flow/handoff.mk
+include tests/netlist/netlist.mk
 
 .PHONY: help cases unit unit-model unit-mul unit-lane signoff-function signoff-early ci
 .PHONY: signoff signoff-tool signoff-own check-insertion check-vt check-vt-fault
@@ -22,8 +23,12 @@ help:
 	@echo "make unit            unit tests of the model, the multiplier and the blend lane"
 	@echo "make cases           regenerate tests/cases from the reference model"
 	@echo "make model           Murphi models (outside CI)"
-	@echo "make synth | floorplan | pdn | scan | slices | gpl | place"
-	@echo "make check-floorplan | check-slices"
+	@echo "make synth | floorplan | pdn | scan | slices | gpl | place | cts | postcts | grt | drt | eco | final | gds"
+	@echo "make picture         layout pictures of the placed and the final database"
+	@echo "make handoff         hand-off views from the final database"
+	@echo "make signoff         the flow to GDS, every sign-off check, then the own checks below"
+	@echo "make check-floorplan | check-slices | check-insertion | check-vt | scan-shift | reset-four-state"
+	@echo "make check-vt-fault | scan-shift-fault | reset-four-state-fault   each own check on its bad input"
 
 # Test cases from the reference model
 cases:
@@ -65,7 +70,7 @@ check-vt-fault:
 	! COUNT_INPUT=tests/cases/slvt_heavy.v $(OPENROAD_RUN) flow/scripts/count_cells.tcl
 
 # Full sign-off: the flow to GDS, every check of the sign-off command, then the own scripts
-OWN_CHECKS := check-slices check-floorplan check-insertion check-vt
+OWN_CHECKS := scan-shift reset-four-state check-slices check-floorplan check-insertion check-vt
 signoff: gds
 	@start=$$SECONDS; \
 	$(MAKE) --no-print-directory signoff-tool; tool=$$?; \

@@ -52,7 +52,7 @@ $(eval $(call content_stamp,cts,$(FLOW_STAMPS)/place.sum flow/scripts/cts.tcl $(
 $(eval $(call content_stamp,postcts,$(FLOW_STAMPS)/cts.sum flow/scripts/postcts.tcl $(FLOW_TCL)))
 $(eval $(call content_stamp,grt,$(FLOW_STAMPS)/postcts.sum flow/scripts/grt.tcl $(FLOW_TCL)))
 $(eval $(call content_stamp,drt,$(FLOW_STAMPS)/grt.sum flow/scripts/drt.tcl $(FLOW_TCL)))
-$(eval $(call content_stamp,eco,$(FLOW_STAMPS)/drt.sum flow/scripts/eco.tcl $(FLOW_TCL)))
+$(eval $(call content_stamp,eco,$(FLOW_STAMPS)/drt.sum flow/scripts/extract.tcl flow/scripts/eco.tcl $(FLOW_TCL)))
 $(eval $(call content_stamp,final,$(FLOW_STAMPS)/eco.sum flow/scripts/final.tcl $(FLOW_TCL)))
 $(eval $(call content_stamp,gds,$(FLOW_STAMPS)/final.sum))
 
@@ -115,6 +115,7 @@ $(FLOW_DIR)/route.odb: $(FLOW_STAMPS)/drt.sum | $(FLOW_DIR)/grt.odb
 	$(call run_stage,drt)
 
 $(FLOW_DIR)/eco.odb: $(FLOW_STAMPS)/eco.sum | $(FLOW_DIR)/route.odb
+	$(call run_stage,extract)
 	$(call run_stage,eco)
 
 $(FINAL_DIR)/comp_slice.odb: $(FLOW_STAMPS)/final.sum | $(FLOW_DIR)/eco.odb

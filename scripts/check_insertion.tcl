@@ -6,14 +6,15 @@ source flow/scripts/constraints.tcl
 set database $::env(CHECK_DB)
 set limit_ps 350.0
 read_db $database
-set ::clock_tree_built 1
-read_constraints func
 
 # Read extracted parasitics when given, else estimate them from placement
+set ::clock_tree_built 1
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     read_spef $::env(CHECK_SPEF)
+    read_constraints func
     set source "extracted parasitics $::env(CHECK_SPEF)"
 } else {
+    read_constraints func
     source $platform/setRC.tcl
     set_wire_rc -clock -layer $clock_wire_layer
     estimate_parasitics -placement

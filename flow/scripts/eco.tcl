@@ -5,15 +5,18 @@ source flow/scripts/corners.tcl
 source flow/scripts/constraints.tcl
 set flow_dir $::env(FLOW_DIR)
 read_db $flow_dir/route.odb
+
+# Read the extracted wires at both corners, then the constraints
+# The platform has one set of extraction rules, so SS and FF read the same file. The SDC comes
+# after the SPEF, so that its port budgets count from the extracted clock arrival.
+foreach corner {slow fast} {
+    read_spef -corner $corner $flow_dir/route.spef
+}
 set ::clock_tree_built 1
 read_constraints func
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
-
-# Extract the routed wires
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 unset_case_analysis [get_ports scan_en]
 set hold_slack [sta::worst_slack_cmd min]
 set_case_analysis 0 [get_ports scan_en]

@@ -23,6 +23,20 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set band [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
     set band [lsort -integer -index 1 $band]
 
+    # End the chain on its east-most flop with a synchronous reset
+    # scan_out shows the last flop in mission mode, so a data flop there would leave the port
+    # unknown after reset. Flops with a reset carry $_SDFF_ or $_SDFFE_ in their names.
+    for {set position [expr {[llength $band] - 1}]} {$position >= 0} {incr position -1} {
+        if {[regexp {\$_SDFFE?_} [[lindex $band $position 0] getName]]} {
+            break
+        }
+    }
+    if {$position < 0} {
+        puts "ERROR: chain $chain has no flop with a reset to end on"
+        exit 1
+    }
+    set band [concat [lreplace $band $position $position] [list [lindex $band $position]]]
+
     # Feed the first flop from scan_in
     set input [$block findBTerm "scan_in\[$chain\]"]
     set net [$input getNet]
