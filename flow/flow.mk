@@ -33,11 +33,12 @@ endef
 # Content stamps
 # A stage reruns when the content of its inputs changes, not their dates, so a checkout laid
 # anew over a kept build folder reruns nothing. Each stamp holds the checksums of the stage's
-# files and of the stamp before it, and is rewritten only when they change.
+# files and of the stamp before it, and is rewritten only when they change. Paths inside the
+# build folder are written without it, so a build folder can be moved.
 define content_stamp
 $(FLOW_STAMPS)/$(1).sum: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo "LANES=$(LANES) THREADS=$(FLOW_THREADS)"; } > $$@.new
+	@{ sha256sum $(2) | sed 's| $(FLOW_DIR)/| |'; echo "LANES=$(LANES) THREADS=$(FLOW_THREADS)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: inputs of $(1) changed"; fi
 endef
 
