@@ -858,9 +858,11 @@ The grid has rails on M1 and M2, straps on M5 and M6, and a mesh on M8 and M9. T
 Clock tree
 ==========
 
-The clock enters on the west edge near the top of the lane region. A trunk on M6, with a non-default rule of double width and double spacing, runs east through the strip above the macro row. Drops on M7 run south from it, and branches feed the lanes, the channels, the strip and the drain. The SRAM clock pins are connected to the register tree after CTS rather than to a tree of their own. Their pins sit at the top of each macro, next to the trunk.
+The clock enters on the west edge near the top of the lane region. The planned tree has a trunk on M6, with a non-default rule of double width and double spacing, that runs east through the strip above the macro row, with drops on M7 south from it and branches to the lanes, the channels, the strip and the drain. The SRAM clock pins are connected to the register tree after CTS rather than to a tree of their own.
 
-The insertion delay is at most 350 ps at SS, which is the specification's limit. The plan aims at 300 ps, so that the SRAM clock pins added after CTS and the later repair fit inside the limit. The stage budget below assumes at most 30 ps of skew between launching and capturing registers.
+The tree that is built today is OpenROAD's H-tree, not the planned trunk. It uses ``BUFx12_ASAP7_75t_L`` only, in clusters of at most 20 sinks within 30 um, and the clock nets are routed on M4 to M7. The builder estimates clock wires as M5, because the platform's default estimate of 51 ohm/um is far above M5's 19 ohm/um and would make it add levels that the routed wires do not need. The four clock gates (one for each lane, one for each context) are sinks of the root tree, and each drives a subtree of its own. Before the tree is built, the six SRAM clock pins are taken off the clock net, because the builder would otherwise give them a tree of their own that arrives well ahead of the flops. Each is then connected to the nearest leaf net that no clock gate lies ahead of, so it is clocked with the flops around it.
+
+The insertion delay is at most 350 ps at SS to every sink, flops, clock gates and SRAM clock pins alike, which is the specification's limit. The plan aims at 300 ps, so that the SRAM clock pins added after CTS and the later repair fit inside the limit. ``make check-insertion`` reads the latest rising arrival at SS at every sink of the final database with its extracted parasitics and fails if one is over the limit. The stage budget below assumes at most 30 ps of skew between launching and capturing registers.
 
 
 Timing budgets
