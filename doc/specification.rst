@@ -779,7 +779,7 @@ The outline is fixed at RTL freeze from the synthesized cell area, by the same f
 Macro row
 ---------
 
-The six macros form one row flush with the south edge of the core, all in R0 with their pins facing west. Each macro has a channel of 8.1 um (150 sites) on its west side for pin access and hold buffers. From west to east, the row holds the two clip banks stacked in one column (even parity to the south), then the color banks of context 0 (even, odd) and of context 1 (even, odd).
+The six macros form one row flush with the south edge of the core, all in R0 with their pins facing west. Each macro has a channel of 8.1 um (150 sites) on its west side for pin access and hold buffers. From west to east, the row holds the two clip banks stacked in one column (even parity to the south), then the color banks of context 0 (even, odd) and of context 1 (even, odd). The clip banks stand one row (0.27 um) apart, because the upper bank's lowest pin would otherwise touch the lower bank's obstruction, so the clip column is 84.27 um high.
 
 .. list-table::
    :header-rows: 1
@@ -834,7 +834,7 @@ The lane region is what remains of the core width, so it follows the outline whe
 Pins
 ----
 
-The ports give 427 signal pins, 255 on the west edge and 172 on the east edge. On the west edge, the ``pix_`` pins sit in pixel order from south to north next to the slices, each pixel's coverage above its color. Above them come the pixel handshake, ``clk``, ``rst_n``, ``scan_en``, the ``cmd_`` pins and the scan inputs. On the east edge, ``tile_data`` runs in bit order from south to north, followed by ``tile_index``, the handshake and flags, and ``scan_out``. Along 114 um of edge, the 255 west pins use about one M4 track in nine.
+The ports give 427 signal pins, 255 on the west edge and 172 on the east edge. On the west edge, the ``pix_`` pins sit in pixel order from south to north next to the slices, each pixel's coverage above its color. Above them come the pixel handshake, ``clk``, ``rst_n``, ``scan_en``, the ``cmd_`` pins and the scan inputs. A free track is left on each side of ``clk``, because its net is routed with double spacing. On the east edge, ``tile_data`` runs in bit order from south to north, followed by ``tile_index``, the handshake and flags, and ``scan_out``. Along 114 um of edge, the 255 west pins use about one M4 track in nine.
 
 Routing over the macro row
 --------------------------

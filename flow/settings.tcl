@@ -7,6 +7,9 @@ set die_aspect 2.0
 # the core's south edge has its pins on the M4 tracks.
 set core_margin 2.16
 set macro_channel 8.1
+# The two clip banks are stacked one row apart, because the upper bank's lowest pin would
+# otherwise touch the lower bank's obstruction.
+set clip_stack_gap 0.27
 set drain_width 16.2
 set row_halo 0.54
 set pin_layer M4

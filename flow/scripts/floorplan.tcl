@@ -94,7 +94,7 @@ set x [expr {$x + $macro_channel}]
 set y $core_lly
 foreach bank $clip_banks {
     place_macro -macro_name [lindex $bank 1] -location [list $x $y] -orientation R0
-    set y [expr {$y + 42.0}]
+    set y [expr {$y + 42.0 + $clip_stack_gap}]
 }
 set x [expr {$x + $clip_width}]
 foreach bank $color_banks {
@@ -130,7 +130,7 @@ foreach inst [$block getInsts] {
 # West edge from south to north: pixels 0 to 3, each with its coverage above its color,
 # then the pixel handshake, clock, reset, scan enable, commands and scan inputs. East edge from
 # south to north: tile data, index and flags, and the scan outputs. Pins are spread evenly over
-# their span and snapped to the M4 tracks.
+# their span and snapped to the M4 tracks. An empty name leaves its place free.
 proc place_edge_pins {names edge low high} {
     global die_width pin_layer
     set pitch 0.048
@@ -139,8 +139,10 @@ proc place_edge_pins {names edge low high} {
     set y [expr {$low + $step / 2.0}]
     foreach name $names {
         set track [expr {0.012 + $pitch * round(($y - 0.012) / $pitch)}]
-        place_pin -pin_name $name -layer $pin_layer -location [list $x $track] \
-            -pin_size {0.084 0.024} -force_to_die_boundary
+        if {$name ne ""} {
+            place_pin -pin_name $name -layer $pin_layer -location [list $x $track] \
+                -pin_size {0.084 0.024} -force_to_die_boundary
+        }
         set y [expr {$y + $step}]
     }
 }
@@ -163,7 +165,8 @@ for {set pixel 0} {$pixel < 4} {incr pixel} {
     place_edge_pins $names west $low [expr {$low + $pixel_height}]
 }
 
-set names {pix_valid pix_ready clk rst_n scan_en cmd_valid cmd_ready}
+# Leave a free track on each side of clk, because its net is routed with double spacing
+set names {pix_valid pix_ready {} clk {} rst_n scan_en cmd_valid cmd_ready}
 for {set bit 0} {$bit < 64} {incr bit} {
     lappend names "cmd_data\[$bit\]"
 }
