@@ -44,3 +44,9 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "asynchronous reset pin, taken through the two-flop synchronizer of comp_reset_sync"
+
+# Unused command bits
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[36]", "cmd_data[37]", "cmd_data[38]", "cmd_data[39]", "cmd_data[40]", "cmd_data[41]", "cmd_data[42]", "cmd_data[43]", "cmd_data[44]", "cmd_data[45]", "cmd_data[46]", "cmd_data[47]", "cmd_data[48]", "cmd_data[49]", "cmd_data[50]", "cmd_data[51]", "cmd_data[52]", "cmd_data[53]", "cmd_data[54]", "cmd_data[55]", "cmd_data[56]", "cmd_data[57]", "cmd_data[58]", "cmd_data[59]"]
+reason = "no command field uses bits 36 to 59 of a command word, which the specification's command and configuration tables leave ignored"

@@ -7,7 +7,14 @@ read_db $flow_dir/eco.odb
 file mkdir $flow_dir/final
 
 # Fill the empty sites
-filler_placement $fill_cells
+# A row takes fill of its neighbours' threshold voltage, so each fill cell is offered in all three.
+set fill_masters {}
+foreach vt {L R SL} {
+    foreach cell $fill_cells {
+        lappend fill_masters [regsub {_L$} $cell _$vt]
+    }
+}
+filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
