@@ -76,3 +76,13 @@ Each run that decided something has a short record beside this table, with its l
      - not run
      - 7,437.7
      - 05-early-sign-off.rst
+   * - 06
+     - RTL 0ccb3b6, flow of daab810 up to its floorplan and stitch changes
+     - GDS, first route
+     - +9.2 (ECO, extracted)
+     - 0.00
+     - +5.2 (ECO, extracted, SS and FF)
+     - 0
+     - 3 after routing, 1 after the ECO
+     - 7,784.7
+     - 06-first-route.rst
