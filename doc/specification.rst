@@ -779,7 +779,7 @@ The outline is fixed at RTL freeze from the synthesized cell area, by the same f
 Macro row
 ---------
 
-The six macros form one row flush with the south edge of the core, all in R0 with their pins facing west. Each macro has a channel of 8.1 um (150 sites) on its west side for pin access and hold buffers. From west to east, the row holds the two clip banks stacked in one column (even parity to the south), then the color banks of context 0 (even, odd) and of context 1 (even, odd). The clip banks stand one row (0.27 um) apart, because the upper bank's lowest pin would otherwise touch the lower bank's obstruction, so the clip column is 84.27 um high.
+The six macros form one row flush with the south edge of the core, all in R0 with their pins facing west. Each macro has a channel of 8.1 um (150 sites) on its west side for pin access and hold buffers. From west to east, the row holds the two clip banks stacked in one column (even parity to the south), then the color banks of context 0 (even, odd) and of context 1 (even, odd). The clip banks stand at least one row (0.27 um) apart, because the upper bank's lowest pin would otherwise touch the lower bank's obstruction. Placement puts the upper bank on the M4 track grid, so the gap is 0.288 um and the clip column is 84.29 um high.
 
 .. list-table::
    :header-rows: 1

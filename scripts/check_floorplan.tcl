@@ -82,11 +82,12 @@ foreach bank $banks {
     set below 0
     foreach other $banks {
         set near [[lindex $other 2] getBBox]
-        if {[$box yMin] - [$near yMax] == round($clip_stack_gap * $unit) && [$near xMin] == [$box xMin]} {
+        set gap [expr {[$box yMin] - [$near yMax]}]
+        if {$gap >= round($clip_stack_gap * $unit) && $gap < round(($clip_stack_gap + 0.048) * $unit) && [$near xMin] == [$box xMin]} {
             set below 1
         }
     }
-    verdict [expr {[$box yMin] == $south || $below}] "[$inst getName] sits on the core's south edge or one stacking gap above the bank below"
+    verdict [expr {[$box yMin] == $south || $below}] "[$inst getName] sits on the core's south edge or one stacking gap (within an M4 pitch) above the bank below"
 
     # Measure the free channel west of the bank
     set channel_west [$core xMin]
