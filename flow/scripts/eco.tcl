@@ -22,6 +22,7 @@ set hold_slack [sta::worst_slack_cmd min]
 set_case_analysis 0 [get_ports scan_en]
 set setup_slack [sta::worst_slack_cmd max]
 puts [format "eco: extracted slack %.1f ps setup, %.1f ps hold (scan_en free)" [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $hold_slack]]
+report_check_types -max_slew -max_capacitance -violators
 
 # Record each cell's master and place
 proc cell_states {block} {
@@ -32,37 +33,41 @@ proc cell_states {block} {
     return $states
 }
 
-# Repair the misses and reroute only the nets that the repair touched
-if {$setup_slack < 0 || $hold_slack < [sta::time_ui_sta $eco_hold_floor]} {
-    set before [cell_states $block]
-    global_route -start_incremental
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
-    unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal
-    set_case_analysis 0 [get_ports scan_en]
-    detailed_placement
-    set touched {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-        if {[dict exists $before $name] && [dict get $before $name] eq $state} {
-            continue
-        }
-        foreach pin [$inst getITerms] {
-            set net [$pin getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-                dict set touched [$net getName] $net
-            }
+# Repair slew, capacitance, setup and hold, and reroute only the nets that the repair touched
+# The first routed run left pins up to 11 ps over the 320 ps slew limit, so slew is repaired
+# with a margin of 5% against the sign-off extraction.
+set eco_slew_margin 5
+set before [cell_states $block]
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+        continue
+    }
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set touched [$net getName] $net
         }
     }
-    dict for {name net} $touched {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
     }
+}
+global_route -end_incremental
+if {[dict size $touched]} {
     puts "eco: [dict size $touched] nets rerouted"
-    global_route -end_incremental
     detailed_route -output_drc $flow_dir/reports/eco_violations.rpt \
         -droute_end_iter $route_end_iteration -verbose 1
     global_connect
