@@ -53,7 +53,7 @@ $(eval $(call content_stamp,cts,$(FLOW_STAMPS)/place.sum flow/scripts/cts.tcl $(
 $(eval $(call content_stamp,postcts,$(FLOW_STAMPS)/cts.sum flow/scripts/postcts.tcl $(FLOW_TCL)))
 $(eval $(call content_stamp,grt,$(FLOW_STAMPS)/postcts.sum flow/scripts/grt.tcl $(FLOW_TCL)))
 $(eval $(call content_stamp,drt,$(FLOW_STAMPS)/grt.sum flow/scripts/drt.tcl $(FLOW_TCL)))
-$(eval $(call content_stamp,eco,$(FLOW_STAMPS)/drt.sum flow/scripts/extract.tcl flow/scripts/eco.tcl $(FLOW_TCL)))
+$(eval $(call content_stamp,eco,$(FLOW_STAMPS)/drt.sum flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/sram_clocks.tcl $(FLOW_TCL)))
 $(eval $(call content_stamp,final,$(FLOW_STAMPS)/eco.sum flow/scripts/final.tcl $(FLOW_TCL)))
 $(eval $(call content_stamp,gds,$(FLOW_STAMPS)/final.sum))
 

@@ -33,12 +33,13 @@ proc cell_states {block} {
     return $states
 }
 
-# Repair slew, capacitance, setup and hold, and reroute only the nets that the repair touched
+# Buffer the SRAM clocks, repair slew, capacitance, setup and hold, and reroute only the nets that changed
 # The first routed run left pins up to 11 ps over the 320 ps slew limit, so slew is repaired
 # with a margin of 5% against the sign-off extraction.
 set eco_slew_margin 5
 set before [cell_states $block]
 global_route -start_incremental
+source flow/scripts/sram_clocks.tcl
 repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
@@ -58,6 +59,9 @@ foreach inst [$block getInsts] {
             dict set touched [$net getName] $net
         }
     }
+}
+foreach net $sram_clock_nets {
+    dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
     set wire [$net getWire]
