@@ -73,8 +73,8 @@ check-vt-fault:
 OWN_CHECKS := scan-shift reset-four-state check-slices check-floorplan check-insertion check-vt
 signoff: gds
 	@start=$$SECONDS; \
-	$(MAKE) --no-print-directory signoff-tool; tool=$$?; \
-	$(MAKE) --no-print-directory -k signoff-own; own=$$?; \
+	tool=0; $(MAKE) --no-print-directory signoff-tool || tool=$$?; \
+	own=0; $(MAKE) --no-print-directory -k signoff-own || own=$$?; \
 	echo "signoff: sign-off command exit $$tool, own checks exit $$own, $$((SECONDS - start)) s"; \
 	test $$tool -eq 0 -a $$own -eq 0
 

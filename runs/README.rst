@@ -86,3 +86,13 @@ Each run that decided something has a short record beside this table, with its l
      - 3 after routing, 1 after the ECO
      - 7,784.7
      - 06-first-route.rst
+   * - 07
+     - RTL 0ccb3b6, flow b357cb4
+     - GDS and full sign-off
+     - +2.6 (sign-off, extracted)
+     - 0.00
+     - -5.1 (sign-off, FF, 2 endpoints)
+     - 0
+     - 0 after routing; sign-off DRC 2 rule classes of the grid
+     - 7,813.6
+     - 07-clean-run-sign-off.rst

@@ -173,6 +173,9 @@ foreach name {VDD VSS} {
 }
 verdict [expr {[dict keys $supply_pins] eq "M9"}] "supply pins on [dict keys $supply_pins]"
 set high_wires 0
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set piece [odb::dbWirePathShape]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
@@ -181,9 +184,12 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} {
         continue
     }
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
-            incr high_wires
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $piece]} {
+            if {[[$piece cget -layer] getRoutingLevel] > 7} {
+                incr high_wires
+            }
         }
     }
 }
