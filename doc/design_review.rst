@@ -88,13 +88,13 @@ Bench runs are named by their plusargs (``+case=review``), and the reset runs ar
    * - DR-15
      - The clock trunk was planned on M7, which runs vertically.
      - minor
-     - The trunk runs on M6 in the strip above the macro row, with drops on M7.
-     - CTS record with the insertion delay at SS (planned, not yet run)
+     - The trunk runs on M6 in the strip above the macro row, with drops on M7. The tree built so far is the tool's H-tree, and the trunk is still open.
+     - Run record *Clean run and full sign-off*: insertion delay at SS 259 to 335 ps from ``make check-insertion``; the trunk itself is not built
    * - DR-16
      - E1 and E8 could not be both slice registers and per-bank registers at the macro pins.
      - minor
      - E1 (after the select) and E8 sit at the east end of the slices, and the drain has its own read register.
-     - scripts/check_slices.tcl on the placed database (run record *Placement at two lanes*); on the routed database it is planned, not yet run
+     - scripts/check_slices.tcl on the placed database (run record *Placement at two lanes*) and on the routed database (run record *Clean run and full sign-off*)
    * - DR-17
      - A 2:1 core gives a die of about 1.97:1.
      - minor

@@ -227,7 +227,7 @@ In the table, F1 to F3 are the first three rising edges of ``clk`` after ``rst_n
    * - after F2
      - ``cmd_ready``, ``pix_ready`` and ``tile_valid`` are low.
    * - F3 to R2
-     - No transfer completes on any port. From F3 on, no output is unknown.
+     - No transfer completes on any port. From F3 on, ``cmd_ready``, ``pix_ready``, ``tile_valid``, ``tile_last``, ``tile_status`` and ``scan_out`` are known. ``tile_data`` and ``tile_index`` come from data registers without a reset and can be unknown until the first tile beat, while ``tile_valid`` is low.
    * - after R2
      - ``cmd_ready`` and ``pix_ready`` can rise, and ``tile_valid`` stays low.
    * - R3

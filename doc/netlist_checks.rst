@@ -144,4 +144,6 @@ On the netlist written from the post-clock-tree database (``build/netlist/stand_
      - pass, ``tile_last`` unknown in every cycle
      - 22 s
 
-Chains 0 to 16 end on the drain's output data register (``u_drain.out_beat`` and ``u_drain.spare1``), which has no reset. With ``scan_en`` at 0, each of those ``scan_out`` pins therefore shows a ``tile_data`` bit, which stays unknown until the first tile beat. The check stays failed until the stitching ends every chain on a flop with a reset or the scan outputs are gated with ``scan_en``.
+Chains 0 to 16 of that netlist ended on the drain's output data register (``u_drain.out_beat`` and ``u_drain.spare1``), which has no reset. With ``scan_en`` at 0, each of those ``scan_out`` pins therefore showed a ``tile_data`` bit, which stays unknown until the first tile beat. The stitch now ends each chain on its east-most flop whose name carries Yosys's ``$_SDFF_`` or ``$_SDFFE_``.
+
+On the final netlist of the run record *Clean run and full sign-off*, ``make scan-shift`` passes (134 s) and ``make reset-four-state`` still fails on one output, ``scan_out[11]``. Chain 11 ends on ``lanes[1].u_lane.e2_diff_c1[5]``, whose synchronous clear is a data condition and not the reset, so a name is not enough to find a flop that the reset clears. The other 28 judged outputs are known from F3 on.
