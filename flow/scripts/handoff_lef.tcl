@@ -21,6 +21,9 @@ foreach bterm [$block getBTerms] {
     }
 }
 set strays 0
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set piece [odb::dbWirePathShape]
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
@@ -42,9 +45,12 @@ foreach net [$block getNets] {
         }
     }
     if {[$net getWire] ne "NULL"} {
-        foreach layer [[$net getWire] getLayers] {
-            if {[$layer getName] eq $top_layer} {
-                incr strays
+        $paths begin [$net getWire]
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $piece]} {
+                if {[[$piece cget -layer] getName] eq $top_layer} {
+                    incr strays
+                }
             }
         }
     }

@@ -29,6 +29,7 @@
 | Static IR drop | at most 3% per rail | 4.07% VDD, 3.86% VSS (open) | run 07 (ir) |
 | DRC and LVS | no class of error beyond a stock block's | LVS passes; DRC finds M6.W.2 (100) and V7.M7.EN.1 (13) at the grid's via stacks (open) | run 07 (drc, lvs) |
 | Power | reported | 66.1 mW on the workload, macros included | run 07 (power) |
+| Hand-off views | GDS, abstract, netlist, constraints | GDS, LEF, SS and FF Liberty, netlist, SPEF and both SDCs written from run 07's final database; pin check passes | `make handoff` on run 07 |
 
 The block is flat, so sign-off's timing is its flat timing. SRAM timing and power rest on the fakeram's typical-only views and are estimates.
 
@@ -42,7 +43,6 @@ Open, each in signoff/pending:
 - The power grid: its M5 to M8 via stacks break two DRC rules, and the bank row is fed sideways (IR 4.07%). The grid needs M7 straps between M6 and M8, and must be rerun from the grid stage.
 - `scan_out[11]` is unknown after reset: the stitch ends chains on flops named with a synchronous clear, and chain 11's clear is a data condition.
 - The clock tree is OpenROAD's H-tree, not the planned M6 trunk with M7 drops (see the specification, section Clock tree).
-- The hand-off views have been written only from trial databases, not from run 07's final database.
 
 ## Using the repository
 
