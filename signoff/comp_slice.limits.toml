@@ -86,3 +86,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_fill_pixels_per_lane_cycle"
 min = 1.0
+
+# outline at RTL freeze: 227.88 x 113.94 um, 2:1, 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 25960
+max = 25970
