@@ -1,6 +1,7 @@
 # Floorplan and scan targets
 
 source flow/settings.tcl
+source flow/scripts/slice_rule.tcl
 set database build/flow/placed.odb
 if {[info exists ::env(CHECK_DB)]} {
     set database $::env(CHECK_DB)
@@ -112,7 +113,10 @@ foreach bank $banks {
 }
 
 # Check the pin sides, the layer and the order of the pixel lanes
+# Lane l takes pixels l, l + lanes and so on, so the pins are grouped by pixel modulo the lanes.
+set lanes [llength [slice_lanes $block]]
 set wrong {}
+set west_pins {}
 set lane_low {}
 set lane_high {}
 set pixel_top 0
@@ -138,10 +142,14 @@ foreach port [$block getBTerms] {
         lappend wrong "$name on $side"
     }
     set y [$box yMin]
+    if {$side eq "west"} {
+        lappend west_pins $y
+    }
     if {[regexp {^pix_data\[([0-9]+)\]} $name -> bit]} {
         set pixel [expr {$bit < 128 ? $bit / 32 : ($bit - 128) / 8}]
-        dict set lane_low $pixel [expr {[dict exists $lane_low $pixel] ? min($y, [dict get $lane_low $pixel]) : $y}]
-        dict set lane_high $pixel [expr {[dict exists $lane_high $pixel] ? max($y, [dict get $lane_high $pixel]) : $y}]
+        set lane [expr {$pixel % $lanes}]
+        dict set lane_low $lane [expr {[dict exists $lane_low $lane] ? min($y, [dict get $lane_low $lane]) : $y}]
+        dict set lane_high $lane [expr {[dict exists $lane_high $lane] ? max($y, [dict get $lane_high $lane]) : $y}]
         set pixel_top [expr {max($pixel_top, $y)}]
     }
     if {[string match cmd_* $name]} {
@@ -150,13 +158,22 @@ foreach port [$block getBTerms] {
 }
 verdict [expr {![llength $wrong]}] "pin sides by prefix [lrange $wrong 0 5]"
 verdict [expr {[dict keys $layers] eq $pin_layer}] "pins on [dict keys $layers]"
-set ordered 1
-for {set pixel 1} {$pixel < 4} {incr pixel} {
-    if {[dict get $lane_low $pixel] <= [dict get $lane_high [expr {$pixel - 1}]]} {
+set ordered [expr {[dict size $lane_low] == $lanes}]
+for {set lane 1} {$lane < $lanes} {incr lane} {
+    if {[dict get $lane_low $lane] <= [dict get $lane_high [expr {$lane - 1}]]} {
         set ordered 0
     }
 }
-verdict $ordered "pix_ pins in lane order from south to north"
+verdict $ordered "pix_ pins in lane order from south to north, $lanes lanes"
+
+# Check the west edge's pin density against the M4 pitch
+set west_pins [lsort -integer $west_pins]
+set closest 1e12
+for {set index 1} {$index < [llength $west_pins]} {incr index} {
+    set closest [expr {min($closest, [lindex $west_pins $index] - [lindex $west_pins [expr {$index - 1}]])}]
+}
+set closest_tracks [expr {$closest / $unit / 0.048}]
+verdict [expr {$closest_tracks >= 4}] [format "west pins at least 4 M4 tracks apart, closest %.1f" $closest_tracks]
 verdict [expr {$command_low > $pixel_top}] "cmd_ pins above the pixel lanes"
 
 # Check the supply layers and the signal wiring

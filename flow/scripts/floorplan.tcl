@@ -127,7 +127,7 @@ foreach inst [$block getInsts] {
 }
 
 # Place the pins
-# West edge from south to north: pixels 0 to 3, each with its coverage above its color,
+# West edge from south to north: the pixels by lane, each with its coverage above its color,
 # then the pixel handshake, clock, reset, scan enable, commands and scan inputs. East edge from
 # south to north: tile data, index and flags, and the scan outputs. Pins are spread evenly over
 # their span and snapped to the M4 tracks. An empty name leaves its place free.
@@ -145,6 +145,8 @@ proc place_edge_pins {names edge low high} {
         }
         set y [expr {$y + $step}]
     }
+    puts [format "floorplan: %d pins on the %s edge from %.2f to %.2f um, one in %.1f M4 tracks" \
+        [llength $names] $edge $low $high [expr {$step / $pitch}]]
 }
 
 # Size the slices to fill the lane region below the top rows, 32 slices a lane
@@ -152,17 +154,27 @@ set lanes [llength [slice_lanes $block]]
 set slice_rows [expr {($core_rows - $top_rows) / (32 * $lanes)}]
 odb::dbIntProperty_create $block slice_rows $slice_rows
 puts "floorplan: $lanes lanes, slices of $slice_rows rows"
-set pixel_height [expr {($core_rows - $top_rows) / 4 * $row_height}]
-for {set pixel 0} {$pixel < 4} {incr pixel} {
+
+# Give each lane a band of the west edge beside the bank row, south to north
+# Lane l takes pixels l, l + lanes and so on, so its pixels' pins sit together in its band. The
+# commands feed the control strip above the row and take the edge above the banks' top.
+set bank_top 0
+foreach bank $color_banks {
+    set bank_top [expr {max($bank_top, [[[$block findInst [lindex $bank 2]] getBBox] yMax] / 1000.0)}]
+}
+set band_height [expr {($bank_top - $core_lly) / $lanes}]
+for {set lane 0} {$lane < $lanes} {incr lane} {
     set names {}
-    for {set bit 0} {$bit < 32} {incr bit} {
-        lappend names "pix_data\[[expr {32 * $pixel + $bit}]\]"
+    for {set pixel $lane} {$pixel < 4} {incr pixel $lanes} {
+        for {set bit 0} {$bit < 32} {incr bit} {
+            lappend names "pix_data\[[expr {32 * $pixel + $bit}]\]"
+        }
+        for {set bit 0} {$bit < 8} {incr bit} {
+            lappend names "pix_data\[[expr {128 + 8 * $pixel + $bit}]\]"
+        }
     }
-    for {set bit 0} {$bit < 8} {incr bit} {
-        lappend names "pix_data\[[expr {128 + 8 * $pixel + $bit}]\]"
-    }
-    set low [expr {$core_lly + $pixel * $pixel_height}]
-    place_edge_pins $names west $low [expr {$low + $pixel_height}]
+    set low [expr {$core_lly + $lane * $band_height}]
+    place_edge_pins $names west $low [expr {$low + $band_height}]
 }
 
 # Leave a free track on each side of clk, because its net is routed with double spacing
@@ -173,7 +185,7 @@ for {set bit 0} {$bit < 64} {incr bit} {
 for {set bit 0} {$bit < 24} {incr bit} {
     lappend names "scan_in\[$bit\]"
 }
-place_edge_pins $names west [expr {$core_lly + 4 * $pixel_height}] $core_ury
+place_edge_pins $names west $bank_top $core_ury
 
 set names {}
 for {set bit 0} {$bit < 128} {incr bit} {
