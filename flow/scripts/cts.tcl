@@ -28,9 +28,10 @@ puts "cts: [llength $macro_clocks] SRAM clock pins taken off [$clock_net getName
 set_wire_rc -clock -layer $clock_wire_layer
 
 # Build the tree
+# The builder's own spacing rules are turned off, so that the trunk's rule below is the only one.
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+    -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -apply_ndr none
 
 # Find the leaf nets that no clock gate lies ahead of
 proc ungated_leaf {net} {
@@ -87,6 +88,34 @@ foreach pin $macro_clocks {
     $pin connect $best
     puts "cts: [[$pin getInst] getName] clock on [$best getName], driver [format %.1f [expr {$best_distance / 1000.0}]] um away"
 }
+
+# Give each SRAM clock pin a buffer of its own
+source flow/scripts/sram_clocks.tcl
+
+# Route the trunk with double spacing
+# Every clock net above the leaves (clk, the H-tree's branches and the nets into the clock
+# gates) gets twice the M4 to M7 spacing, which keeps coupling off the long wires. The leaf nets
+# keep the default rule, because they are short and there are hundreds of them.
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
+set trunk_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && [$net getName] ne "clk"} {
+        continue
+    }
+    set leaf 0
+    foreach sink [$net getITerms] {
+        set master [[$sink getInst] getMaster]
+        if {[$sink isInputSignal] && ([$master isBlock] || [string match SDF* [$master getName]])} {
+            set leaf 1
+            break
+        }
+    }
+    if {!$leaf} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunk_nets
+    }
+}
+puts "cts: $trunk_nets trunk nets with the clock_trunk rule"
 
 # Legalize the clock buffers
 detailed_placement

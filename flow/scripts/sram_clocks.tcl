@@ -4,8 +4,7 @@
 # After CTS each SRAM clock pin hangs on the nearest ungated leaf, and the wire down to the pin
 # slowed the clock edges of that leaf's flops past the 60 ps limit at TT. A buffer beside the pin,
 # fed from the net that feeds the leaf's buffer, keeps the SRAM on the same tree level without
-# loading the leaf. Nets whose pins change are returned for rerouting.
-set sram_clock_nets {}
+# loading the leaf.
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -28,6 +27,5 @@ foreach inst [$block getInsts] {
     lassign [$pin getAvgXY] found x y
     $buffer setLocation [expr {$x - 2000}] $y
     $buffer setPlacementStatus PLACED
-    lappend sram_clock_nets $leaf $parent $net
     puts "sram clocks: [$inst getName] on [$buffer getName], fed from [$parent getName]"
 }
