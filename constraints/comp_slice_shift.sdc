@@ -6,9 +6,10 @@ set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Scan enable
-# Hold scan_en at 1, because this mode only shifts the chains. Every flop then takes SI, and
-# every clock gate is held open through its SE pin.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free rather than held at 1. A case value would stop timing at the port, so
+# the tree from scan_en to every SE pin and clock gate would never be timed. Left free, the
+# chains are timed through every flop's SI pin at 10 ns, and the scan_en tree against the port
+# budget below.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]

@@ -25,10 +25,10 @@ Running the checks
      - runs the scan shift on two damaged copies of the netlist
      - about 105 s
    * - ``make reset-four-state-fault``
-     - runs the reset check on a damaged copy of the netlist
-     - about 25 s
+     - runs the reset check on two damaged copies of the netlist
+     - about 60 s
 
-The checks need Yosys, Icarus Verilog and Python 3, and ``FLOW_HOME`` set to the installed OpenROAD-flow-scripts. For example, ``make scan-shift NETLIST=build/netlist/stand_in.v`` checks the netlist written from the post-clock-tree database. Each check prints its progress, ends with a PASS line or with lines that begin with ``FAIL``, and exits non-zero on a failure. It also fails when it cannot run: a missing tool, netlist or model, a netlist statement that the reader does not know, a compiler warning, or a simulation that stops early or runs out of time. The logs are kept in ``build/netlist/scan_shift/NAME`` and ``build/netlist/reset/NAME``, where NAME is the netlist's file name.
+The checks need Yosys, Icarus Verilog and Python 3, and ``FLOW_HOME`` set to the installed OpenROAD-flow-scripts. For example, ``make scan-shift NETLIST=build/netlist/stand_in.v`` checks the netlist written from the post-clock-tree database. Each check prints its progress, ends with a PASS line or with lines that begin with ``FAIL``, and exits non-zero on a failure. It also fails when it cannot run: a missing tool, netlist or model, a netlist statement that the reader does not know, a compiler warning, or a simulation that stops early or runs out of time. The logs are kept in ``build/netlist/scan_shift/NAME`` and ``build/netlist/reset/NAME``, where NAME is the netlist's file name. To keep the cell models, damaged copies and logs in another folder, set ``NETLIST_DIR``.
 
 
 Cell models
@@ -59,7 +59,7 @@ The check leaves out:
 - the order of the flops within a chain, which a shift cannot see,
 - capture (a cycle with ``scan_en`` at 0 between two shifts),
 - the clock gates with SE at 0,
-- timing, which sign-off checks in the ``shift`` mode.
+- timing, which sign-off checks in the ``shift`` mode. That mode leaves ``scan_en`` free, so the paths into every SI pin and the ``scan_en`` tree to the SE pins and clock gates are timed at 10 ns.
 
 
 Four-state reset
@@ -96,10 +96,20 @@ The check leaves out:
 - any X that the gate models pass on where the real logic would give a known value. The models propagate X one operator at a time, so such a case would show up as a failure and not be hidden.
 
 
+Chain ends
+----------
+
+With ``scan_en`` at 0, each ``scan_out[i]`` shows the QN of its chain's last flop, so that flop must be one that the synchronous reset clears. The stitch (``flow/scripts/stitch.tcl``, run at the end of global placement) finds such flops by connectivity. The reset net is the output net of the synchronizer flop in ``u_reset_sync`` that feeds no other synchronizer flop, together with every net reached from it through buffers and inverters. A scan flop counts as cleared when the cell driving its D pin has an input on the reset net. Each chain ends on the east-most cleared flop of its band.
+
+Some bands hold no flop that counts as cleared. Over the lane slices there are only data registers, and the written bits of ``u_stack_ctrl`` take the reset through a shared clear one gate further back. Such a band takes the cleared flop nearest its east end from another band that keeps a cleared flop for its own end, so its chain is one flop longer and the lending chain one shorter. The stitch stops with an error when no band can lend one. It prints the flop that ends each chain and every loan.
+
+Flop names are not used, because Yosys names a flop ``$_SDFF_`` for any synchronous clear, data conditions included. Note that an input on the reset net does not by itself prove a clear. The four-state simulation is the check that every chain end is cleared.
+
+
 Fault runs
 ==========
 
-Each fault target writes a damaged copy of the netlist into ``build/netlist/`` with ``tests/netlist/damage.py`` and runs the check on it. The target passes only when the check fails and its failure names the damaged chain or output.
+Each fault target writes a damaged copy of the netlist into ``NETLIST_DIR`` with ``tests/netlist/damage.py`` and runs the check on it. The target passes only when the check fails and its failure names the damaged chain or output.
 
 .. list-table::
    :header-rows: 1
@@ -117,6 +127,11 @@ Each fault target writes a damaged copy of the netlist into ``build/netlist/`` w
    * - ``reset-four-state-fault``
      - the D pin of the register behind ``tile_last`` fed from its own QN, so that it has no reset path
      - ``tile_last`` unknown
+   * - ``reset-four-state-fault``
+     - ``scan_out[11]`` moved from its chain's last flop onto the nearest flop before it that is not cleared by the rule of the stitch
+     - ``scan_out[11]`` unknown
+
+The second damage refuses a netlist whose chain 11 already ends on a flop that is not cleared, such as the final netlist of run 07.
 
 
 Results
@@ -144,6 +159,46 @@ On the netlist written from the post-clock-tree database (``build/netlist/stand_
      - pass, ``tile_last`` unknown in every cycle
      - 22 s
 
-Chains 0 to 16 of that netlist ended on the drain's output data register (``u_drain.out_beat`` and ``u_drain.spare1``), which has no reset. With ``scan_en`` at 0, each of those ``scan_out`` pins therefore showed a ``tile_data`` bit, which stays unknown until the first tile beat. The stitch now ends each chain on its east-most flop whose name carries Yosys's ``$_SDFF_`` or ``$_SDFFE_``.
+Chains 0 to 16 of that netlist ended on the drain's output data register (``u_drain.out_beat`` and ``u_drain.spare1``), which has no reset. With ``scan_en`` at 0, each of those ``scan_out`` pins therefore showed a ``tile_data`` bit, which stays unknown until the first tile beat. The stitch then ended each chain on its east-most flop whose name carried Yosys's ``$_SDFF_`` or ``$_SDFFE_``.
 
-On the final netlist of the run record *Clean run and full sign-off*, ``make scan-shift`` passes (134 s) and ``make reset-four-state`` still fails on one output, ``scan_out[11]``. Chain 11 ends on ``lanes[1].u_lane.e2_diff_c1[5]``, whose synchronous clear is a data condition and not the reset, so a name is not enough to find a flop that the reset clears. The other 28 judged outputs are known from F3 on.
+On the final netlist of the run record *Clean run and full sign-off*, ``make scan-shift`` passes (134 s) and ``make reset-four-state`` still fails on one output, ``scan_out[11]``. Chain 11 ends on ``lanes[1].u_lane.e2_diff_c1[5]``, whose synchronous clear is a data condition and not the reset. The other 28 judged outputs are known from F3 on.
+
+The stitch by connectivity was run on the slice placement of that run. Global placement was rebuilt from its slice database, and the netlist was written from the new database with ``write_verilog``. The stitch found 477 of the 6,957 scan flops cleared by the reset. Chains 11 and 23 had none in their bands and took one each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 46 30
+
+   * - Chain
+     - Flops
+     - Last flop
+     - Lent by
+   * - 11
+     - 291
+     - ``u_drain.spare_head[1]``
+     - chain 12, 8.7 um from the band's east end
+   * - 23
+     - 288
+     - ``u_stack_ctrl.tile_index1[6]``
+     - chain 15, 26.2 um from the band's east end
+
+The other chains end in their own bands, on flops of ``u_stack_ctrl`` (counter snapshots, clear color and tile index), ``u_drain`` and ``u_cmd_queue``. On that netlist:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Check
+     - Result
+     - Run time
+   * - ``make reset-four-state``
+     - pass, all 29 control outputs known from F3 to 100 edges after R2
+     - 23 s
+   * - ``make scan-shift``
+     - pass, 24 chains of 288 to 291 flops, all 6,957 scan flops on exactly one chain, 401 to 404 bits compared on each chain without a mismatch
+     - 142 s
+   * - ``make reset-four-state-fault``
+     - pass, ``tile_last`` unknown in every cycle, and ``scan_out[11]`` unknown in every cycle once moved onto ``u_drain.out_beat[116]``
+     - 62 s
+
+These results come from the global placement database, before repair, the clock tree and the ECO. The final netlist of a full run with this stitch has not been checked.

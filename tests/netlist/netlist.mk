@@ -32,7 +32,12 @@ scan-shift-fault: $(NETLIST_DIR)/cells.v
 	bash tests/netlist/expect_failure.sh "^FAIL: scan shift: chain +5:" $(NETLIST_DIR)/fault_scan_enable.log \
 		bash tests/netlist/scan_shift.sh $(NETLIST_DIR)/fault_scan_enable.v $(NETLIST_DIR)/scan_shift/fault_scan_enable $(CELL_MODELS)
 
+# The reset check must fail on the register behind tile_last fed from its own QN, and on
+# scan_out[11] moved from its chain's last flop onto the nearest one that the reset does not clear.
 reset-four-state-fault: $(NETLIST_DIR)/cells.v
 	python3 tests/netlist/damage.py no-reset $(NETLIST) $(NETLIST_DIR)/fault_no_reset.v --port tile_last --models $(CELL_MODELS)
 	bash tests/netlist/expect_failure.sh "^FAIL: reset: tile_last unknown" $(NETLIST_DIR)/fault_no_reset.log \
 		bash tests/netlist/reset_four_state.sh $(NETLIST_DIR)/fault_no_reset.v $(NETLIST_DIR)/reset/fault_no_reset $(RESET_CYCLES) $(CELL_MODELS)
+	python3 tests/netlist/damage.py chain-end-no-reset $(NETLIST) $(NETLIST_DIR)/fault_chain_end.v --chain 11 --models $(CELL_MODELS)
+	bash tests/netlist/expect_failure.sh "^FAIL: reset: scan_out\[11\] unknown" $(NETLIST_DIR)/fault_chain_end.log \
+		bash tests/netlist/reset_four_state.sh $(NETLIST_DIR)/fault_chain_end.v $(NETLIST_DIR)/reset/fault_chain_end $(RESET_CYCLES) $(CELL_MODELS)
