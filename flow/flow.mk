@@ -49,12 +49,12 @@ $(eval $(call content_stamp,scan,$(FLOW_STAMPS)/pdn.sum flow/scripts/scan.tcl $(
 $(eval $(call content_stamp,slices,$(FLOW_STAMPS)/scan.sum flow/scripts/slices.tcl flow/scripts/slice_rule.tcl $(FLOW_TCL)))
 $(eval $(call content_stamp,gpl,$(FLOW_STAMPS)/slices.sum flow/scripts/gpl.tcl flow/scripts/stitch.tcl constraints/comp_slice_func.sdc $(FLOW_TCL)))
 $(eval $(call content_stamp,place,$(FLOW_STAMPS)/gpl.sum flow/scripts/place.tcl constraints/comp_slice_func.sdc $(FLOW_TCL)))
-$(eval $(call content_stamp,cts,$(FLOW_STAMPS)/place.sum flow/scripts/cts.tcl $(FLOW_TCL)))
+$(eval $(call content_stamp,cts,$(FLOW_STAMPS)/place.sum flow/scripts/cts.tcl flow/scripts/sram_clocks.tcl $(FLOW_TCL)))
 $(eval $(call content_stamp,postcts,$(FLOW_STAMPS)/cts.sum flow/scripts/postcts.tcl $(FLOW_TCL)))
 $(eval $(call content_stamp,grt,$(FLOW_STAMPS)/postcts.sum flow/scripts/grt.tcl $(FLOW_TCL)))
 $(eval $(call content_stamp,drt,$(FLOW_STAMPS)/grt.sum flow/scripts/drt.tcl $(FLOW_TCL)))
 $(eval $(call content_stamp,eco,$(FLOW_STAMPS)/drt.sum flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/sram_clocks.tcl $(FLOW_TCL)))
-$(eval $(call content_stamp,final,$(FLOW_STAMPS)/eco.sum flow/scripts/final.tcl $(FLOW_TCL)))
+$(eval $(call content_stamp,final,$(FLOW_STAMPS)/eco.sum flow/scripts/final.tcl flow/scripts/timing_report.tcl $(FLOW_TCL)))
 $(eval $(call content_stamp,gds,$(FLOW_STAMPS)/final.sum))
 
 .PHONY: FORCE synth floorplan pdn scan slices gpl place cts postcts grt drt eco final gds picture check-floorplan check-slices

@@ -1,7 +1,8 @@
 # Compositor slice fill and final views
 
 source flow/settings.tcl
-source flow/scripts/libraries.tcl
+source flow/scripts/corners.tcl
+source flow/scripts/constraints.tcl
 set flow_dir $::env(FLOW_DIR)
 read_db $flow_dir/eco.odb
 file mkdir $flow_dir/final
@@ -27,3 +28,11 @@ write_verilog $flow_dir/final/comp_slice.v
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $flow_dir/final/comp_slice.spef
+
+# Report the extracted timing at SS and FF
+foreach corner {slow fast} {
+    read_spef -corner $corner $flow_dir/final/comp_slice.spef
+}
+set ::clock_tree_built 1
+read_constraints func
+source flow/scripts/timing_report.tcl
