@@ -80,7 +80,7 @@ signoff: gds
 
 signoff-tool:
 	@mkdir -p build/signoff
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/full 2>&1 | tee build/signoff/full.log
+	bash -o pipefail -c 'signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/full 2>&1 | tee build/signoff/full.log'
 
 signoff-own:
 	@mkdir -p build/signoff; failed=""; \

@@ -2,10 +2,14 @@ include = "signoff/comp_slice.limits.toml"
 design = "design.json"
 patience = 4
 
+# Flow folder, which a trial run can change with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final/comp_slice.odb"
-gds = "build/flow/final/comp_slice.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final/comp_slice.odb"
+gds = "$flow/final/comp_slice.gds"
 
 # Modes
 [[mode]]
