@@ -51,9 +51,12 @@ set routing_adjustment 0.25
 set route_end_iteration 64
 
 # Timing ECO on the routed database
-set eco_hold_floor 0
+# Rounds of repair and extraction stop once the extracted slack meets the targets. Hold keeps
+# 5 ps inside the block at both corners, because flat timing at the top reads it a few ps worse.
+set eco_rounds 3
 set eco_setup_margin 5
-set eco_hold_margin 5
+set eco_hold_margin 8
+set eco_hold_target 5
 
 # Fill
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
