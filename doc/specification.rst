@@ -699,10 +699,10 @@ The block has one clock, ``clk``, and one reset domain.
      - normal operation
    * - ``shift``
      - 10 ns (100 MHz)
-     - 1
-     - scan shift
+     - free
+     - scan shift and capture
 
-Setup is checked at SS, 0.63 V, 100 C, and hold at SS and FF, both with 5% on-chip variation. The clock uncertainty is 25 ps for setup and 8 ps for hold in both modes. ``scan_en`` is held by case analysis in each mode.
+Setup is checked at SS, 0.63 V, 100 C, and hold at SS and FF, both with 5% on-chip variation. The clock uncertainty is 25 ps for setup and 8 ps for hold in both modes. In ``func``, ``scan_en`` is held at 0 by case analysis. In ``shift`` it is left free, so that the chains are timed through every flop's scan input at 10 ns and the ``scan_en`` tree to the 6,957 scan enables and the four clock gates is timed against the port budget of that mode.
 
 
 Reset
@@ -740,7 +740,7 @@ In the RTL every flop with a reset is cleared at the third edge after ``rst_n`` 
 Scan and clock gates
 ====================
 
-In synthesis every flop except the synchronizer's two is replaced by a scan flop (``SDFHx1_ASAP7_75t_L``). After global placement the scan flops are stitched by location into 24 chains, from ``scan_in[i]`` to ``scan_out[i]``. The synchronizer flops are on no chain. ``scan_en`` drives the scan enable of every scan flop and the SE pin of every clock gate. In the RTL, ``scan_out`` is tied low, so that the RTL, the netlist and the LEF have the same ports.
+In synthesis every flop except the synchronizer's two is replaced by a scan flop (``SDFHx1_ASAP7_75t_L``). After global placement the scan flops are stitched by location into 24 chains, from ``scan_in[i]`` to ``scan_out[i]``. The synchronizer flops are on no chain. ``scan_out`` shows a chain's last flop in mission mode, so each chain ends on a flop that the synchronized reset clears, found by connectivity: the cell that drives its D pin has an input on ``rst_sync`` or on a buffered copy of it. A band over the lane slices can hold no such flop, because the slices have only data registers. Such a band takes the cleared flop nearest its east end from another band, which makes its chain one flop longer. ``scan_en`` drives the scan enable of every scan flop and the SE pin of every clock gate. In the RTL, ``scan_out`` is tied low, so that the RTL, the netlist and the LEF have the same ports.
 
 The chain length follows from the flop count. The first synthesis counts about 6,900 flops at two lanes, which gives about 290 flops per chain against the specification's limit of 600 flops per chain.
 
@@ -834,14 +834,35 @@ The lane region is what remains of the core width, so it follows the outline whe
 Pins
 ----
 
-The ports give 427 signal pins, 255 on the west edge and 172 on the east edge. On the west edge, the ``pix_`` pins sit in pixel order from south to north next to the slices, each pixel's coverage above its color. Above them come the pixel handshake, ``clk``, ``rst_n``, ``scan_en``, the ``cmd_`` pins and the scan inputs. A free track is left on each side of ``clk``, because its net is routed with double spacing. On the east edge, ``tile_data`` runs in bit order from south to north, followed by ``tile_index``, the handshake and flags, and ``scan_out``. Along 114 um of edge, the 255 west pins use about one M4 track in nine.
+The ports give 427 signal pins, 255 on the west edge and 172 on the east edge, all on M4. The west edge is divided by the data flow. Below the top of the bank row (84 um), each lane takes a band of equal height, from lane 0 in the south, and lane l's band holds the ``pix_`` pins of pixels l, l + ``LANES`` and so on, each pixel's coverage above its color. A lane's pins thus sit beside its own slices, and no pixel wire crosses another lane. Above the bank row, next to the control strip, come the pixel handshake, ``clk``, ``rst_n``, ``scan_en``, the ``cmd_`` pins and the scan inputs. A free place is left on each side of ``clk``, because its net is routed with double spacing. On the east edge, ``tile_data`` runs in bit order from south to north, followed by ``tile_index``, the handshake and flags, and ``scan_out``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Pin group
+     - Pins
+     - Span (um)
+     - M4 tracks a pin
+   * - each lane's pixels, at two lanes
+     - 80
+     - 42.0
+     - 10.9
+   * - handshake, clock, reset, scan, commands
+     - 97 places
+     - 25.6
+     - 5.5
+   * - east edge
+     - 172
+     - 109.6
+     - 13.3
 
 Routing over the macro row
 --------------------------
 
-M1 to M4 are blocked over the macros, so M6 is the only horizontal signal layer there. The 84 um of row height hold 1,312 M6 tracks at the 64 nm pitch. The via stacks that carry the M5 straps up to the M8 mesh and the clock drops on M7 block an estimated 400 of them, which leaves roughly 900 free.
+M1 to M4 are blocked over the macros, so M6 is the only horizontal signal layer there. The 84 um of row height hold 1,312 M6 tracks at the 64 nm pitch. The grid's M6 straps take about 95 of them (section Power grid), which leaves about 1,220 free.
 
-Each color bank's 128-bit read bus runs west to the lanes and east to the drain, and the 128-bit write bus runs east from the lanes to the color banks. Over the clip column and over each of the first three color banks, the cut crosses the read buses of all four color banks once each and the write bus, that is 4 x 128 + 128 = 640 tracks. The clip buses stay west of the color banks. That leaves about 260 tracks free over the row. The bus widths do not depend on ``LANES``.
+Each color bank's 128-bit read bus runs west to the lanes and east to the drain, and the 128-bit write bus runs east from the lanes to the color banks. Over the clip column and over each of the first three color banks, the cut crosses the read buses of all four color banks once each and the write bus, that is 4 x 128 + 128 = 640 tracks. The clip buses stay west of the color banks. That leaves about 580 tracks free over the row. The bus widths do not depend on ``LANES``.
 
 Slices
 ------
@@ -852,17 +873,134 @@ The blend pipeline registers are placed in slice regions, one for each lane, cha
 Power grid
 ==========
 
-The grid has rails on M1 and M2, straps on M5 and M6, and a mesh on M8 and M9. The M9 straps are the block's supply pins. M5 straps over each macro join its M4 supply pins and carry them up to the mesh. M6 straps are kept out of the macro row, because its tracks are needed for the buses there. Signals use M1 to M7.
+The grid has rails on M1 and M2, straps on M5, M6 and M7, and a mesh on M8 and M9. Every pair of neighbouring supply layers meets through vias between those two layers only, so current reaches each cell and each bank from the mesh straight down. The M9 straps are the block's supply pins. Signals use M1 to M7.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 16 44
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of a pair (um)
+     - Placement
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - on the cell rows
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4 (2.7 over a bank)
+     - whole core, and a denser set over each bank across its M4 supply pins
+   * - M6
+     - horizontal
+     - 0.288
+     - 10.8
+     - whole core, over the bank row too
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - whole core, over the bank row too
+   * - M8
+     - horizontal
+     - 1.6
+     - 21.6
+     - each pair in the middle of a 21.6 um band of the core
+   * - M9
+     - vertical
+     - 1.6
+     - 21.6
+     - block pins, offset 4.0 um from the core's west edge
+
+A bank's M4 supply pins join the M5 straps above it, which meet the core's M6 straps every 10.8 um of bank height. The M6 straps meet the M7 straps, and those meet the M8 mesh, over the bank itself.
+
+Sizing
+------
+
+The block draws 66.1 mW at the sign-off power of run 07, so each rail carries 94 mA at 0.7 V. The banks take 14.4 mW (3.0 mW per color bank, 1.2 mW per clip bank), which leaves 51.7 mW, or 74 mA, for the 18,190 um2 of core outside the banks: 4.1 uA/um2. The limit is 3% of the supply (21 mV) for the block and the GPU top together, because the top's grid drop adds in series, so the block's own share is aimed at a third of it.
+
+The static drop of a strap fed at both ends, with current i per um along it, is i r L^2 / 8 at the middle, where r is its resistance per um and L the distance between its feed points. With the sheet resistances of the kit (M1 1.27, M2 0.83, M5 0.46, M6 0.38, M7 0.40 and M8 0.34 ohm per square):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 20 20 22
+
+   * - Layer
+     - Current (uA/um)
+     - r (ohm/um)
+     - L (um)
+     - Drop (mV)
+   * - M1 with M2
+     - 2.2 (two half rows)
+     - 27.9
+     - 5.4
+     - 0.2
+   * - M5
+     - 22
+     - 3.9
+     - 10.8
+     - 1.2
+   * - M6
+     - 44
+     - 1.3
+     - 10.8
+     - 0.8
+   * - M7
+     - 44
+     - 0.74
+     - 21.6
+     - 1.9
+   * - M8
+     - 88
+     - 0.21
+     - 21.6
+     - 1.1
+
+The sum, about 5 mV (0.7%), holds in the middle of the core. A row beyond the last M8 strap is fed from one end only, with a drop of i r L^2 / 2, so the M8 pairs are centred in their bands and no row is more than about 11 um of M7 from the mesh. With the pairs offset as in the first runs, the top 16 um of the core hung on M7 alone and the drop there was about 7 mV more.
+
+A color bank draws 4.3 mA a rail through its M4 pins. Over a bank the M5 straps meet M6 about 8 times along 84 um, the M6 straps meet M7 about 1.5 times across its 16.72 um, and each M7 strap reaches M8 about 4 times. The path to the mesh then drops about 6 mV at the middle of the bank. The widths of M7 and M8 and the cut pitches are those that pass the kit's DRC deck: 0.544 um is the widest M7 of the deck's width table, and the arrays between M6 and M7, M7 and M8 and M8 and M9 stand 0.34 by 0.08, 0.078 and 0.114 um apart, because pdngen's own arrays break the via spacing rules there.
+
+Tracks
+------
+
+The grid's straps take signal tracks on M6 and M7, the only horizontal and vertical signal layers above M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Layer and region
+     - Tracks taken by the grid
+     - Tracks left
+   * - M6 over the bank row (84 um high)
+     - about 95 of 1,312
+     - about 1,220
+   * - M7 over the lane region (93.7 um wide)
+     - about 180 of 1,460
+     - about 1,280
+   * - M7 over the bank row (115.7 um wide)
+     - about 225 of 1,810
+     - about 1,585
+
+A pair of straps blocks its width plus one spacing on each side. The buses over the row need about 640 of the M6 tracks there (section Routing over the macro row). The global router's report of run 08 gives M7 424,477 units of resource against 475,135 in run 07 (the M7 straps take 11%), with 1.3% used, and M6 448,776 against 443,643, because the via stacks of run 07 no longer take M6 pads.
 
 Clock tree
 ==========
 
-The clock enters on the west edge near the top of the lane region. The planned tree has a trunk on M6, with a non-default rule of double width and double spacing, that runs east through the strip above the macro row, with drops on M7 south from it and branches to the lanes, the channels, the strip and the drain. The SRAM clock pins are connected to the register tree after CTS rather than to a tree of their own.
+The clock enters on the west edge above the lane bands, next to the control strip. The tree is OpenROAD's H-tree of ``BUFx12_ASAP7_75t_L`` (LVT), built in clusters of at most 20 sinks within 30 um. Its clock wires are estimated as M5, because the platform's default estimate of 51 ohm/um is far above M5's 19 ohm/um and would make the builder add levels that the routed wires do not need. The clock nets are routed on M4 to M7.
 
-The tree that is built today is OpenROAD's H-tree, not the planned trunk. It uses ``BUFx12_ASAP7_75t_L`` only, in clusters of at most 20 sinks within 30 um, and the clock nets are routed on M4 to M7. The builder estimates clock wires as M5, because the platform's default estimate of 51 ohm/um is far above M5's 19 ohm/um and would make it add levels that the routed wires do not need. The four clock gates (one for each lane, one for each context) are sinks of the root tree, and each drives a subtree of its own. Before the tree is built, the six SRAM clock pins are taken off the clock net, because the builder would otherwise give them a tree of their own that arrives well ahead of the flops. Each is then connected to the nearest leaf net that no clock gate lies ahead of, so it is clocked with the flops around it.
+The four clock gates (one for each lane, one for each context) are sinks of the root tree, and each drives a subtree of its own, so a gate sits one subtree ahead of its flops. The timing report of the final stage gives the gates' insertion against their flops' and the slack at their enable pins.
 
-The insertion delay is at most 350 ps at SS to every sink, flops, clock gates and SRAM clock pins alike, which is the specification's limit. The plan aims at 300 ps, so that the SRAM clock pins added after CTS and the later repair fit inside the limit. ``make check-insertion`` reads the latest rising arrival at SS at every sink of the final database with its extracted parasitics and fails if one is over the limit. The stage budget below assumes at most 30 ps of skew between launching and capturing registers.
+The six SRAM clock pins are taken off the clock net before the tree is built, because the builder would otherwise give them a tree of their own that arrives well ahead of the flops. After the tree is built, each pin is given a ``BUFx12_ASAP7_75t_L`` of its own beside the macro, fed from the net that feeds the nearest ungated leaf buffer. The SRAM then sits at the same depth of the tree as the flops around it, and the repairs after the tree, at global route and in the ECO all see its buffer.
+
+Every clock net above the leaves (``clk``, the branches of the H-tree, the nets into the clock gates and into the SRAM buffers) carries the non-default rule ``clock_trunk``, which doubles the spacing on M4 to M7. The width stays at the minimum, because the widths that the deck allows on M6 and M7 step from 0.032 to 0.16 um, and a 0.16 um clock wire would take four tracks for little gain in resistance. The leaf nets keep the default rule. The builder's own rules are turned off (``-apply_ndr none``), so this rule is the only one.
+
+The plan's trunk on M6 with drops on M7 is not built. The H-tree meets the specification's insertion limit and the port skew limits, and an own trunk would leave the gated subtrees unbalanced, since the builder balances only what it builds (section Timing budgets gives the skew that the worst paths see).
+
+The insertion delay is at most 350 ps at SS to every sink, flops, clock gates and SRAM clock pins alike, which is the specification's limit. ``make check-insertion`` reads the latest rising arrival at SS at every sink of the final database with its extracted parasitics and fails if one is over the limit. The stage budget below assumes at most 30 ps of skew between launching and capturing registers.
 
 
 Timing budgets

@@ -96,3 +96,13 @@ Each run that decided something has a short record beside this table, with its l
      - 0 after routing; sign-off DRC 2 rule classes of the grid
      - 7,813.6
      - 07-clean-run-sign-off.rst
+   * - 08
+     - grid, pins and tree changes of ab090b4, 5cb9c68 and 1ef06ed (M8 at its first offset)
+     - global route, grid judged on the placed database
+     - -5.0 (global route)
+     - -0.01
+     - +11.4 (global route)
+     - 0
+     - not routed; sign-off DRC on the placed GDS finds neither grid rule
+     - 7,957 (design area less the macros)
+     - 08-grid-pins-trial.rst
