@@ -2,7 +2,139 @@
 Compositor slice hand-off views
 ===============================
 
-``comp_slice`` is delivered to the GPU top as a hard block with its layout, an abstract, two timing models, the netlist, its parasitics and the constraints of both modes. All of them are written from one database, the final routed database of the flow with the clock tree built, so that they describe the same layout. How you place and connect the block is described in the integration notes.
+``comp_slice`` is delivered to the GPU top as a hard block. The top places it four times and must be able to place, power, clock, time and test it from the views alone, without this repository. Every view is written from one database, the final routed database of the flow with its clock tree, so that all of them describe the same layout. How you place and connect the block is described in the integration notes.
+
+
+Views
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 42 28
+
+   * - File
+     - Contents
+     - Written by
+   * - ``comp_slice.gds``
+     - layout of the final stage, with its fill and decaps
+     - copied from the final stage
+   * - ``comp_slice.lef``
+     - outline, signal pins on M4, supply pins on M9, blockages on M1 to M8
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - ``comp_slice.v``
+     - netlist with scan and the clock tree, without taps, fill and decaps
+     - ``write_verilog``
+   * - ``comp_slice.spef``
+     - parasitics of every routed signal net, for SS and FF
+     - ``extract_parasitics``, ``write_spef``
+   * - ``comp_slice_func_ss.lib``, ``comp_slice_func_ff.lib``
+     - timing model of the ``func`` mode at SS and FF
+     - ``write_timing_model``, one corner for each session
+   * - ``comp_slice_shift_ss.lib``, ``comp_slice_shift_ff.lib``
+     - timing model of the ``shift`` mode at SS and FF
+     - ``write_timing_model``, one corner for each session
+   * - ``comp_slice_func_ss.sdc``, ``comp_slice_func_ff.sdc``, ``comp_slice_shift_ss.sdc``, ``comp_slice_shift_ff.sdc``
+     - constraints of each mode with the port delays resolved at each corner
+     - flow/scripts/handoff_sdc.tcl
+   * - ``comp_slice_scan.txt``
+     - scan chains, their ports, lengths and flops in shift order
+     - scripts/scan_description.tcl
+   * - ``comp_slice_manifest.txt``
+     - size in bytes and SHA-256 of every view above
+     - ``make handoff`` after its checks pass
+
+To check a delivery, you compare the output of ``sha256sum`` and ``stat -c %s`` for each file with its line in the manifest. The manifest also gives the SHA-256 of the database that the views were written from.
+
+
+Abstract
+--------
+
+The signal pins sit on M4, the inputs on the west edge and the outputs on the east edge. The abstract blocks M1 to M8 over the whole area that the block's shapes cover, so the top routes no signal across the block. The pins lie inside the M4 blockage at the block's edge, as in the platform's fakeram abstracts, and are reached from outside the block. M8 is blocked because it holds the block's own mesh, which has no pins.
+
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 11 of each. M9 holds no other shape of the block, so the abstract leaves M9 open, and you lay the top's M9 straps onto these pins. A top strap of one supply must not cross a pin of the other. ``write_abstract_lef`` also blocks the implant layers and M9. The hand-off step removes those blockages, after it has checked on the database that every M9 shape is a supply pin.
+
+Timing models
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 22 26
+
+   * - File
+     - Library
+     - Corner
+     - ``scan_en``
+   * - ``comp_slice_func_ss.lib``
+     - ``comp_slice_func_ss``
+     - SS, 0.63 V, 100 C
+     - held at 0
+   * - ``comp_slice_func_ff.lib``
+     - ``comp_slice_func_ff``
+     - FF, 0.77 V, 0 C
+     - held at 0
+   * - ``comp_slice_shift_ss.lib``
+     - ``comp_slice_shift_ss``
+     - SS, 0.63 V, 100 C
+     - free
+   * - ``comp_slice_shift_ff.lib``
+     - ``comp_slice_shift_ff``
+     - FF, 0.77 V, 0 C
+     - free
+
+Each model is written in an OpenROAD session of its own, in which only that corner's libraries are loaded. With both corners loaded, the fast model would carry the slow corner's clock-to-output delays and hide hold misses at the top. The session reads the database, the hand-off SPEF and the mode's constraints, and propagates the clock through the built tree.
+
+The constraints for the models are written without their ``set_driving_cell`` lines (build/handoff_work/comp_slice_MODE_views_CORNER.sdc). ``write_timing_model`` would otherwise count the driver of ``clk`` into every arc (about 25 ps) and the drivers of the inputs into their setup and hold times, while the top times its own drivers. In the ``shift`` models ``scan_en`` is free, as the shift constraints leave it, so they carry its arcs to every scan flop and clock gate, which the top must time. In the ``func`` models ``scan_en`` is held at 0 and has no arc. Note that the setup time of ``scan_en`` is long, because its buffer tree reaches all 6,957 scan flops and the four clock gates (up to 2,386 ps at SS and 1,783 ps at FF in run 07). It fits the 10 ns shift period, but the top must switch ``scan_en`` early enough before the first shift or capture edge.
+
+Each model holds:
+
+- setup and hold of every input that reaches a register, against the rising edge of ``clk``,
+- clock-to-output delay and transition of every output, as tables over the load,
+- the capacitance of every input pin,
+- ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``, the earliest and the latest arrival from the ``clk`` pin at a register clock pin of the final tree at that corner, which you use to balance the top's tree,
+- ``VDD`` and ``VSS`` as power and ground pins.
+
+``write_timing_model`` gives the clock tree paths itself, so they are not added afterwards. They count from an ideal edge at the ``clk`` pin, without the driver of ``clk`` and without derates. The Liberty step measures the same earliest and latest arrival on the tree and stops if either differs from the model by more than 0.5 ps. It was seen to stop on a model whose ``max_clock_tree_path`` had been raised by 1 ps.
+
+Setup and hold are single values, not tables over the input transition, because ``write_timing_model`` writes no such tables. They are taken with a transition of 0 ps at the pin, because the model's constraints set no driver and no input transition. A real transition makes the setup time longer and the hold time shorter. In run 07 at SS, a 40 ps transition at ``cmd_valid`` moved its setup from -94.0 ps to -79.6 ps and its hold from 125.7 ps to 111.3 ps. You therefore add the effect of your transition to the setup of your paths into the block, or keep the transition at its pins small.
+
+What the models leave out:
+
+- Paths inside the block. They are closed by the block's own sign-off.
+- Derates. A model written with and without the derate lines of the constraints has the same arcs. The top's own derates apply to the block's arcs as to any other cell.
+- Slew and capacitance limits on the pins. The top must keep the transition at the block's inputs within the platform's limits by its own constraints.
+- Power, leakage and noise.
+
+Note that the SRAMs (``fakeram_256x128``, ``fakeram7_256x32``) have a Liberty view at one typical corner only, which the block uses at SS and at FF with the 10% derate of its constraints. Every SRAM path inside the block, and with it the block's timing closure that these models rest on, is therefore an estimate. No port arc passes through an SRAM, because every port is registered.
+
+Netlist
+-------
+
+``comp_slice.v`` is the flat netlist of the database, with the scan flops, the clock tree and the repair buffers. Cells without a signal pin (taps, fill and decaps) are left out, because they only join the supplies. The top needs them neither for timing nor for simulation, and the GDS holds them. Supply ports are not written, and the SRAMs appear as instances of ``fakeram_256x128`` and ``fakeram7_256x32``, for which you supply the models. Instance names that hold brackets or dots are escaped identifiers.
+
+Parasitics
+----------
+
+``comp_slice.spef`` is extracted from the routed database with the platform's rcx_patterns.rules. ASAP7 comes with this one set of extraction rules, which holds a single nominal model and no temperature terms. There is no Cworst or Cbest rule set to extract from, so the file is the nominal RC corner, and the same file serves SS and FF. The block's sign-off reads the same extraction at both corners and covers the spread of the wires with the 5% derate on net delays in its constraints. If your process needs RC corners, you add that margin at the top.
+
+Its names match ``comp_slice.v``. The step stops if any signal net with a load is not routed, and the timing sessions stop if a loaded driver has no parasitics.
+
+Constraints
+-----------
+
+The hand-off SDCs stand alone. You read one with the netlist, the SPEF, the kit's Liberty of its corner and the SRAM Liberty, and nothing else. They source no file, and they set the clock as propagated, so the block is timed through its own tree.
+
+The block's own constraints (constraints/comp_slice_func.sdc and comp_slice_shift.sdc) count the port budgets of the specification (section Timing budgets) from the register nearest the mean clock arrival, through a procedure of the sign-off tool that the top does not have. For each mode and corner, flow/scripts/handoff_sdc.tcl reads those constraints on the final database and the hand-off SPEF, finds the chosen register and its clock arrival, and writes the same constraints with each port delay as a plain number against the ``clk`` port. An input delay is the budget plus the reference register's arrival and an output delay is the budget less it, with the late arrival for setup and the early arrival for hold. That is how OpenSTA applies a delay given with ``-reference_pin``. The minimum output delays are therefore negative. Each file names its reference register and the two arrivals in a comment.
+
+Every other line is copied with its comment, so each case analysis and timing exception keeps its written reason. The drivers and loads of the block's constraints (``BUFx4_ASAP7_75t_L`` on ``clk``, ``BUFx2_ASAP7_75t_L`` on the inputs, 10 fF on the outputs) stay in the hand-off SDCs.
+
+The resolved numbers differ between SS and FF, because the tree is faster at FF and another register lies nearest the mean, and between the modes, because the budgets differ. So there is one file for each mode and corner.
+
+Scan description
+----------------
+
+``comp_slice_scan.txt`` is generated from the final database by scripts/scan_description.tcl, and its header says so. It lists each chain with its ``scan_in`` and ``scan_out`` port, its length and the number of buffers on it, followed by the flops of every chain in shift order. Position 1 is the flop fed from ``scan_in``. The script traces each chain back from ``scan_out[i]`` through buffers, inverters and the QN to SI connections of the flops, and stops if a chain does not start at ``scan_in[i]``, if a flop is on two chains or on none, or if a chain is longer than 600 flops. It was seen to stop on the database with the SI pin of the last flop of chain 5 disconnected.
+
+The scan flops (``SDFHx1_ASAP7_75t_L``) have only the inverting output QN, so the chain inverts at every flop. The polarity column gives each flop's state as the bit applied at ``scan_in`` (true) or its inverse (inverted), and the table gives the polarity at ``scan_out``. A chain of odd length with no inverter therefore shows the inverse of its input at ``scan_out``. The header also lists the storage cells that are on no chain, which are the two reset synchronizer flops, the clock gates and the SRAMs.
 
 
 Building the views
@@ -14,11 +146,11 @@ You build the views with
 
    make handoff
 
-which writes them into build/handoff/ and then runs the pin check below. Every step prints a line that starts with ``handoff:`` and names the file it wrote, and the logs of the OpenROAD sessions are kept in build/handoff_work/logs/. A step that cannot run stops the target, and its view is removed. Every session runs with four threads.
+which writes them into build/handoff/, runs the checks below and, when they pass, writes the manifest. Every step prints lines that start with ``handoff:`` and the time its session took, and the logs of the OpenROAD sessions are kept in build/handoff_work/logs/. A step that fails stops the target and removes its view. The sessions run one at a time with four threads each.
 
-The make variable ``HANDOFF_DB`` names the database (default build/flow/final/comp_slice.odb), and the GDS is taken from the file of the same name with the suffix .gds. The views are written again whenever the content of the database changes, and the views of the previous database are removed first, so that no view of another database is left in build/handoff/. ``make handoff`` never starts the flow itself, so you build the final stage and its GDS first (``make gds``).
+The make variable ``HANDOFF_DB`` names the database (default build/flow/final/comp_slice.odb), and the GDS is taken from the file of the same name with the suffix .gds. ``HANDOFF_DIR`` and ``HANDOFF_WORK`` move the views and the work files to other folders. The views are written again whenever the content of the database changes, and the views of the previous database are removed first, so that no view of another database is left behind. ``make handoff`` never starts the flow itself, so you build the final stage and its GDS first (``make gds``).
 
-Each view also has a target of its own: ``handoff-gds``, ``handoff-lef``, ``handoff-netlist``, ``handoff-spef``, ``handoff-lib`` and ``handoff-sdc``. Before the flow is routed, you can write trial views from the clock-tree database with
+Each view also has a target of its own: ``handoff-gds``, ``handoff-lef``, ``handoff-netlist``, ``handoff-spef``, ``handoff-lib``, ``handoff-sdc`` and ``handoff-scan``. Before the flow is routed, you can write trial views from the clock-tree database with
 
 .. code-block:: text
 
@@ -27,135 +159,114 @@ Each view also has a target of its own: ``handoff-gds``, ``handoff-lef``, ``hand
 Trial views take their wire parasitics from the placement and are not for release. The SPEF target fails on a database that is not routed, and the GDS target fails until the final stage has written its GDS.
 
 
-Views
-=====
+Checks
+======
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 44 30
+``make handoff-check`` runs two scripts on the views in build/handoff/. To check other files, you set ``HANDOFF_CHECK_DIR`` to their folder and ``HANDOFF_CHECK_REFERENCE`` to the folder of the recorded block timing. Any miss fails the target, and a missing view, an unparsed line or an unreadable file is a miss.
 
-   * - File
-     - Contents
-     - Written by
-   * - ``comp_slice.gds``
-     - layout of the final stage, with its filler cells
-     - copied from the final stage
-   * - ``comp_slice.lef``
-     - outline, signal pins on M4, supply pins on M9, blockages on M1 to M8
-     - ``write_abstract_lef -bloat_occupied_layers``
-   * - ``comp_slice_ss.lib``
-     - timing model at SS, ``func`` mode
-     - ``write_timing_model``, SS libraries only
-   * - ``comp_slice_ff.lib``
-     - timing model at FF, ``func`` mode
-     - ``write_timing_model``, FF libraries only
-   * - ``comp_slice.v``
-     - netlist with scan, without taps, fill and decaps
-     - ``write_verilog``
-   * - ``comp_slice.spef``
-     - parasitics of every routed signal net
-     - ``extract_parasitics`` with the platform's rcx_patterns.rules, ``write_spef``
-   * - ``comp_slice_func.sdc``, ``comp_slice_shift.sdc``
-     - constraints of the two modes
-     - copied from constraints/
+The pin check (scripts/check_handoff.tcl) fails unless:
 
+- the abstract, the netlist and the four timing models have the same signal pins, with the same directions,
+- the abstract's supply pins are ``VDD`` (power) and ``VSS`` (ground) on M9, its signal pins lie on M1 to M7, and it blocks exactly M1 to M8,
+- every pin shape of the abstract, supply pins on M9 included, is a pin shape of the same net and layer in the GDS top cell, and the other way round, to within 1 nm, and every pin of the GDS has its label on one of its shapes (read with KLayout and scripts/handoff_gds_pins.py),
+- each model has ``VDD`` and ``VSS`` as supply pins, is characterized at its corner's voltage and gives the clock tree paths on ``clk``,
+- each model gives setup and hold on every ``scan_in`` and a clock-to-output arc on every ``scan_out``, the ``shift`` models setup and hold on ``scan_en``, and the ``func`` models no arc on ``scan_en``,
+- the scan description is generated by its script and lists 24 chains.
 
-Abstract
---------
+The timing check (scripts/check_handoff_timing.tcl) runs once for each mode and corner. It reads the hand-off SDC in a session with only the netlist, the SPEF and the kit's and the SRAMs' Liberty and LEF (OpenROAD links a netlist only against LEF masters). It fails if the SDC sources a file or calls a procedure of the sign-off tool, if a case analysis or exception has no written reason beside it, or if reading it gives a warning. It then compares the worst setup and hold slack, and the worst setup and hold slack of every port, with the block's own timing, which the SDC step recorded from the block's constraints on the same database and SPEF (build/handoff_work/timing_MODE_CORNER.txt). A difference over 1 ps fails it. The ports are compared one by one, because a wrong delay on a port whose paths are not the worst would not show in the worst slack.
 
-The signal pins sit on M4, the inputs on the west edge and the outputs on the east edge. The abstract blocks M1 to M8 over the whole area that the block's shapes cover, so the top routes no signal across the block. M8 is blocked because it holds the block's own mesh, which has no pins.
-
-The supply pins ``VDD`` and ``VSS`` are the block's M9 straps. M9 holds no other shape of the block, so the abstract leaves M9 open, and you lay the top's M9 straps onto these pins. A top strap of one supply must not cross a pin of the other.
-
-``write_abstract_lef`` also blocks the implant layers and M9. The hand-off step removes those blockages, after it has checked on the database that every M9 shape is a supply pin.
-
-Timing models
--------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 20 24 30
-
-   * - File
-     - Library
-     - Corner
-     - Mode
-   * - ``comp_slice_ss.lib``
-     - ``comp_slice_ss``
-     - SS, 0.63 V, 100 C
-     - ``func`` (``scan_en`` held at 0)
-   * - ``comp_slice_ff.lib``
-     - ``comp_slice_ff``
-     - FF, 0.77 V, 0 C
-     - ``func`` (``scan_en`` held at 0)
-
-Each model is written in an OpenROAD session of its own, in which only that corner's libraries are loaded. With both corners loaded, the fast view would carry the slow corner's clock-to-output delays and hide hold misses at the top. The session reads the database, the hand-off SPEF and the functional constraints with ``clock_tree_built`` set to 1, so the clock is propagated through the built tree.
-
-The constraints for the models are written without their ``set_driving_cell`` lines (build/handoff_work/comp_slice_func_views_ss.sdc and _ff.sdc). ``write_timing_model`` would otherwise count the driver of ``clk`` into every arc and the drivers of the inputs into their setup and hold times, while the top times its own drivers.
-
-Each model holds:
-
-- setup and hold of every input against the rising edge of ``clk``,
-- clock-to-output delay and transition of every output, as tables over the load,
-- the capacitance of every input pin,
-- the shortest and longest insertion delay from ``clk`` to the block's registers (``min_clock_tree_path`` and ``max_clock_tree_path``), which you use to balance the top's tree,
-- ``VDD`` and ``VSS`` as power and ground pins.
-
-What the models leave out:
-
-- Paths inside the block. They are closed by the block's own sign-off.
-- Derates. The arcs are the corner's delays without the 5% OCV derate and the 10% SRAM derate of the block's constraints (a model written with and without the derate lines gave the same arcs). The top's own derates apply to the block's arcs as to any other cell.
-- The input transition. Setup and hold are single values taken with an ideal transition at the pin, so the slew of your driver at the pin does not change them.
-- Slew and capacitance limits on the pins. The top must keep the transition at the block's inputs within the platform's limits by its own constraints.
-- The ``shift`` mode. ``scan_en`` has no arc, because it is held by case analysis. The ``scan_in`` pins keep their setup and hold, and ``scan_out`` its clock-to-output delay.
-- Power, leakage and noise.
-
-Note that the SRAMs (``fakeram_256x128``, ``fakeram7_256x32``) have a Liberty view at one typical corner only, which the block uses at SS and at FF with the 10% derate of its constraints. Every SRAM path inside the block, and with it the block's timing closure that these models rest on, is therefore an estimate. No port arc passes through an SRAM, because every port is registered.
-
-Netlist
--------
-
-``comp_slice.v`` is the flat netlist of the database, with the scan flops, the clock tree and the repair buffers. Cells without a signal pin (taps, fill and decaps) are left out, because they only join the supplies and have no function. The top needs them neither for timing nor for simulation, and the GDS holds them. The step prints how many of each it left out. Supply ports are not written, and the SRAMs appear as instances of ``fakeram_256x128`` and ``fakeram7_256x32``, for which you supply the models.
-
-Parasitics
-----------
-
-``comp_slice.spef`` is extracted from the routed database with the platform's rcx_patterns.rules. ASAP7 has one set of extraction rules, so the same file serves SS and FF. Its names match ``comp_slice.v``. The step stops if any signal net with a load is not routed, and the timing-model sessions stop if a loaded driver has no parasitics.
-
-Constraints
------------
-
-The SDC files are copies of the block's constraints, which sign-off reads. They are not written out after the tree, for three reasons:
-
-- The port budgets count from the mean clock arrival at the block's registers, and ``at_mean_arrival`` picks the register nearest that mean at the corner that is loaded. On the clock-tree database the chosen register differs between SS and FF in ``shift``, so one written file would fit one corner only.
-- ``write_sdc`` drops the comments, and sign-off wants a written reason beside every exception.
-- The copies stay the single source, so the block and the top read the same budgets.
-
-To read them, you load the block's netlist and SPEF, one corner per session, and set ``clock_tree_built`` to 1 before ``read_sdc``. They source /opt/signoff/sdc.tcl, which comes with the sign-off command. The hand-off step reads each copy back in this way at SS and at FF, fails on any warning or on a database without a clock tree, and prints the mean arrival, the register that the budgets count from and the worst setup and hold slack.
-
-The budgets themselves are listed in the specification (section Timing budgets). At the top, you constrain each interface to its share of the cycle, counted from the same mean arrival, which the timing models give as the range of insertion delays on ``clk``.
-
-
-Pin check
-=========
-
-``make handoff-check`` (scripts/check_handoff.tcl) reads the views in build/handoff/ and fails unless:
-
-- the abstract, the netlist and both timing models have the same signal pins, with the same directions,
-- the abstract's supply pins are ``VDD`` (power) and ``VSS`` (ground) on M8 or M9, and its signal pins lie on M1 to M7,
-- the abstract blocks exactly M1 to M8,
-- each model has ``VDD`` and ``VSS`` as supply pins and is characterized at its corner's voltage.
-
-A missing view, an unparsed port line or an unreadable file also fails. To check other files, set ``HANDOFF_CHECK_DIR`` to their folder. The check was seen to fail on a copy of the views in which ``tile_ready`` was turned into an output in the abstract and ``scan_en`` renamed in the FF model:
+``make handoff-check-fault`` shows the timing check failing. It copies ``comp_slice_func_ss.sdc`` with the maximum output delay of ``cmd_ready`` raised by 5 ps and expects the check to fail on that port. The worst slack does not move, so only the comparison port by port finds it. In run 07 it printed:
 
 .. code-block:: text
 
+   check_handoff_timing: func_ss worst setup slack 2.595 ps (block 2.595 ps), worst hold slack 22.160 ps (block 22.160 ps)
+   FAIL: cmd_ready setup/hold slack 66.489/166.786 ps against 71.489/166.786 ps
+   check_handoff_timing: FAIL, 1 differences over 1.0 ps in func_ss
+
+The timing check also failed on the block's own comp_slice_func.sdc given as a hand-off SDC (``reaches outside the views: source /opt/signoff/sdc.tcl``) and on a hand-off SDC whose case analysis had lost its reason (``has no written reason beside: set_case_analysis``). The pin check failed on a copy of the views in which ``tile_ready`` was turned into an output and one M9 pin of ``VDD`` was moved by 1 um in the abstract, and ``scan_en`` was renamed in ``comp_slice_func_ff.lib``:
+
+.. code-block:: text
+
+   FAIL: comp_slice.lef and comp_slice.gds have the same 449 pin shapes, 22 of them supply pins on M9 (differ: {VDD M9 (11 in the LEF, 11 in the GDS)})
    FAIL: comp_slice.lef and comp_slice.v have the same 427 pins (direction differs: {tile_ready output/input})
-   FAIL: comp_slice.v and comp_slice_ff.lib have the same 427 pins (only in comp_slice.v: scan_en; only in comp_slice_ff.lib: scan_enable)
-   check_handoff: FAIL, 2 checks missed
+   FAIL: comp_slice.v and comp_slice_func_ff.lib have the same 427 pins (only in comp_slice.v: scan_en; only in comp_slice_func_ff.lib: scan_enable)
+   check_handoff: FAIL, 3 checks missed
+
+When the pin check reads the four models into one session, OpenSTA warns (STA-1111) that the ``scan_en`` arcs of the shift models are missing from the first model. The warning is expected.
 
 
-Status
+Run 07
 ======
 
-The flow is not routed yet, so the views have been written only as trial views from the clock-tree database with placement parasitics. The abstract, the netlist, both timing models and both constraint copies were written and passed the pin check. The GDS and SPEF steps failed as intended, for lack of a GDS and of routed nets. No view has yet been written from the final database, and the abstract and models have not been read by a top-level flow.
+The views were written from the final database of run 07 (build/flow/final/comp_slice.odb) with ``make handoff``. These are run 07 figures, not release figures.
+
+.. list-table:: Worst slack in ps, the block's own constraints against the hand-off SDC on the views
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Mode and corner
+     - Setup, block
+     - Setup, hand-off
+     - Hold, block
+     - Hold, hand-off
+   * - ``func`` SS
+     - 2.595
+     - 2.595
+     - 22.160
+     - 22.160
+   * - ``func`` FF
+     - 204.383
+     - 204.383
+     - -5.112
+     - -5.112
+   * - ``shift`` SS
+     - 3169.044
+     - 3169.044
+     - 22.160
+     - 22.160
+   * - ``shift`` FF
+     - 3909.877
+     - 3909.876
+     - -5.112
+     - -5.112
+
+Every port's worst setup and hold slack agreed to within 0.001 ps in all four. The worst setup path at SS in ``func`` starts at ``tile_ready``, so the 340 ps budget on that port leaves 2.6 ps inside the block. In ``shift`` at SS the worst setup path runs from ``scan_en`` through its buffer tree to a scan enable pin. The hold miss at FF is the open one of the block's sign-off, on two clip-bank inputs. The port budgets count from ``u_stack_ctrl.snapshot0[89]$_SDFFE_PN0P_/CLK`` at SS (248.485 ps early, 289.247 ps late) and ``u_bank_seq.issue_beat[33]$_DFF_P_/CLK`` at FF (157.247 ps early, 181.257 ps late). The models give a clock tree path of 216.6 to 300.7 ps at SS and 136.9 to 202.3 ps at FF.
+
+.. list-table:: Views of run 07
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - File
+     - Bytes
+     - Session
+   * - ``comp_slice.gds``
+     - 75,623,992
+     - copy
+   * - ``comp_slice.lef``
+     - 66,987
+     - 23 s
+   * - ``comp_slice.v``
+     - 6,610,421
+     - 4 s
+   * - ``comp_slice.spef``
+     - 85,578,578
+     - 42 s
+   * - ``comp_slice_scan.txt``
+     - 406,290
+     - 4 s
+   * - ``comp_slice_func_ss.lib``, ``comp_slice_func_ff.lib``
+     - 322,006 and 321,177
+     - 76 s and 83 s
+   * - ``comp_slice_shift_ss.lib``, ``comp_slice_shift_ff.lib``
+     - 322,488 and 321,659
+     - 79 s and 74 s
+   * - ``comp_slice_func_ss.sdc``, ``comp_slice_func_ff.sdc``
+     - 3,435 and 3,431
+     - 87 s and 104 s
+   * - ``comp_slice_shift_ss.sdc``, ``comp_slice_shift_ff.sdc``
+     - 2,528 and 2,522
+     - 103 s and 98 s
+
+From empty folders the whole target took 18 minutes, 5 of them in the checks, while a routing run shared the machine. The SPEF carries the date of its extraction, so its SHA-256 changes with every run even when the database does not.
+
+What was not verified: no top-level flow has read the abstract, the models or the SDCs, and no router at the top has reached the pins through the abstract's blockage. The scan description was compared with the chains that the scan shift simulation traces in the netlist of run 07 (same flops in the same order, same polarity at ``scan_out``), but no ATPG tool has read it.

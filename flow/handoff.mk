@@ -3,44 +3,65 @@
 HANDOFF_DB ?= build/flow/final/comp_slice.odb
 HANDOFF_GDS ?= $(HANDOFF_DB:.odb=.gds)
 HANDOFF_PARASITICS ?= spef
-HANDOFF_DIR := build/handoff
-HANDOFF_WORK := build/handoff_work
-HANDOFF_LOGS := $(HANDOFF_WORK)/logs
+HANDOFF_DIR ?= build/handoff
+HANDOFF_WORK ?= build/handoff_work
+HANDOFF_LOGS = $(HANDOFF_WORK)/logs
 HANDOFF_THREADS := 4
 HANDOFF_RUN := openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS)
 HANDOFF_CORNER_TCL := flow/scripts/handoff_corner.tcl flow/settings.tcl
+HANDOFF_CONSTRAINTS := constraints/comp_slice_func.sdc constraints/comp_slice_shift.sdc
 
 # Timing views read the extracted parasitics, or the placement estimate for trial views from a
 # database that is not routed yet (HANDOFF_PARASITICS=placement).
-HANDOFF_TIMING_INPUTS := $(if $(filter spef,$(HANDOFF_PARASITICS)),$(HANDOFF_DIR)/comp_slice.spef)
+HANDOFF_TIMING_INPUTS = $(if $(filter spef,$(HANDOFF_PARASITICS)),$(HANDOFF_DIR)/comp_slice.spef)
 
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/comp_slice,.gds .lef .v .spef _ss.lib _ff.lib _func.sdc _shift.sdc)
+# Modes and corners of the timing views
+HANDOFF_SCENES := func_ss func_ff shift_ss shift_ff
+handoff_mode = $(firstword $(subst _, ,$(1)))
+handoff_corner = $(lastword $(subst _, ,$(1)))
+
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/comp_slice,.gds .lef .v .spef _scan.txt) \
+	$(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_DIR)/comp_slice_$(scene).lib $(HANDOFF_DIR)/comp_slice_$(scene).sdc)
+HANDOFF_REFERENCES = $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_WORK)/timing_$(scene).txt)
+HANDOFF_MANIFEST = $(HANDOFF_DIR)/comp_slice_manifest.txt
 
 # Run one hand-off session: script, log name, environment
 define handoff_session
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
-	$(3) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) \
+	start=$$SECONDS; $(3) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) \
 		HANDOFF_SPEF=$(HANDOFF_DIR)/comp_slice.spef \
-		$(HANDOFF_RUN) flow/scripts/$(1).tcl 2>&1 | tee $(HANDOFF_LOGS)/$(2).log || { rm -f $@; exit 1; }
+		$(HANDOFF_RUN) $(1) 2>&1 | tee $(HANDOFF_LOGS)/$(2).log || { rm -f $@; exit 1; }; \
+		echo "handoff: $(2) session took $$((SECONDS - start)) s"
 endef
 
-.PHONY: handoff handoff-gds handoff-lef handoff-netlist handoff-spef handoff-lib handoff-sdc \
-	handoff-check handoff-always
+.PHONY: handoff handoff-gds handoff-lef handoff-netlist handoff-spef handoff-lib handoff-sdc handoff-scan \
+	handoff-check handoff-check-fault handoff-always
 
 # Run the sessions one at a time, so that the hand-off takes four threads at most
-.NOTPARALLEL: handoff handoff-lib handoff-sdc
+.NOTPARALLEL: handoff handoff-lib handoff-sdc handoff-check
 
+# Build the views, check them, then list them in the manifest
 handoff: $(HANDOFF_VIEWS)
-	$(MAKE) --no-print-directory handoff-check
-	@echo "handoff: views in $(HANDOFF_DIR) from $(HANDOFF_DB)"
-	@ls -l $(HANDOFF_VIEWS)
+	@start=$$SECONDS; rm -f $(HANDOFF_MANIFEST); \
+	$(MAKE) --no-print-directory handoff-check; \
+	echo "handoff: checks took $$((SECONDS - start)) s"
+	@{ echo "# comp_slice hand-off views"; \
+	echo "# Written by make handoff (flow/handoff.mk) from $(notdir $(HANDOFF_DB)), SHA-256 $$(head -1 $(HANDOFF_WORK)/database.sum | cut -d' ' -f1)"; \
+	printf '%-26s %12s  %s\n' "# file" bytes SHA-256; \
+	for view in $(notdir $(HANDOFF_VIEWS)); do \
+		printf '%-26s %12d  %s\n' $$view $$(stat -c %s $(HANDOFF_DIR)/$$view) $$(sha256sum $(HANDOFF_DIR)/$$view | cut -d' ' -f1); \
+	done; } > $(HANDOFF_MANIFEST).new
+	@mv $(HANDOFF_MANIFEST).new $(HANDOFF_MANIFEST)
+	@echo "handoff: views in $(HANDOFF_DIR) from $(HANDOFF_DB), listed in $(HANDOFF_MANIFEST)"
+	@cat $(HANDOFF_MANIFEST)
 
 handoff-gds: $(HANDOFF_DIR)/comp_slice.gds
 handoff-lef: $(HANDOFF_DIR)/comp_slice.lef
 handoff-netlist: $(HANDOFF_DIR)/comp_slice.v
 handoff-spef: $(HANDOFF_DIR)/comp_slice.spef
-handoff-lib: $(HANDOFF_DIR)/comp_slice_ss.lib $(HANDOFF_DIR)/comp_slice_ff.lib
-handoff-sdc: $(HANDOFF_DIR)/comp_slice_func.sdc $(HANDOFF_DIR)/comp_slice_shift.sdc
+handoff-lib: $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_DIR)/comp_slice_$(scene).lib)
+handoff-sdc: $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_DIR)/comp_slice_$(scene).sdc)
+handoff-scan: $(HANDOFF_DIR)/comp_slice_scan.txt
 
 # Stamp the database and the GDS by content
 # The views depend on these stamps, not on the files, so that a hand-off target never starts
@@ -50,7 +71,7 @@ $(HANDOFF_WORK)/database.sum: handoff-always
 	@test -f $(HANDOFF_DB) || { echo "handoff: ERROR no database $(HANDOFF_DB); run the flow or set HANDOFF_DB" >&2; exit 1; }
 	@mkdir -p $(@D)
 	@{ sha256sum $(HANDOFF_DB); echo "HANDOFF_PARASITICS=$(HANDOFF_PARASITICS)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; rm -f $(HANDOFF_VIEWS); echo "handoff: database $(HANDOFF_DB) is new or changed, old views removed"; fi
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; rm -f $(HANDOFF_VIEWS) $(HANDOFF_REFERENCES) $(HANDOFF_MANIFEST); echo "handoff: database $(HANDOFF_DB) is new or changed, old views removed"; fi
 
 $(HANDOFF_WORK)/gds.sum: handoff-always
 	@test -f $(HANDOFF_GDS) || { echo "handoff: ERROR no GDS $(HANDOFF_GDS); the final stage writes it (make gds)" >&2; exit 1; }
@@ -66,29 +87,61 @@ $(HANDOFF_DIR)/comp_slice.gds: $(HANDOFF_WORK)/database.sum $(HANDOFF_WORK)/gds.
 	@echo "handoff: wrote $@ ($$(stat -c %s $@) bytes), a copy of $(HANDOFF_GDS)"
 
 $(HANDOFF_DIR)/comp_slice.lef: $(HANDOFF_WORK)/database.sum flow/scripts/handoff_lef.tcl flow/settings.tcl
-	$(call handoff_session,handoff_lef,lef,HANDOFF_OUTPUT=$@)
+	$(call handoff_session,flow/scripts/handoff_lef.tcl,lef,HANDOFF_OUTPUT=$@)
 
 $(HANDOFF_DIR)/comp_slice.v: $(HANDOFF_WORK)/database.sum flow/scripts/handoff_netlist.tcl
-	$(call handoff_session,handoff_netlist,netlist,HANDOFF_OUTPUT=$@)
+	$(call handoff_session,flow/scripts/handoff_netlist.tcl,netlist,HANDOFF_OUTPUT=$@)
 
 $(HANDOFF_DIR)/comp_slice.spef: $(HANDOFF_WORK)/database.sum flow/scripts/handoff_spef.tcl
-	$(call handoff_session,handoff_spef,spef,HANDOFF_OUTPUT=$@)
+	$(call handoff_session,flow/scripts/handoff_spef.tcl,spef,HANDOFF_OUTPUT=$@)
 
+$(HANDOFF_DIR)/comp_slice_scan.txt: $(HANDOFF_WORK)/database.sum scripts/scan_description.tcl flow/settings.tcl
+	$(call handoff_session,scripts/scan_description.tcl,scan,SCAN_DB=$(HANDOFF_DB) SCAN_OUTPUT=$@)
+
+# Write one timing model for each mode and corner
 $(HANDOFF_DIR)/comp_slice_%.lib: $(HANDOFF_WORK)/database.sum $(HANDOFF_TIMING_INPUTS) \
-		flow/scripts/handoff_liberty.tcl $(HANDOFF_CORNER_TCL) constraints/comp_slice_func.sdc
-	$(call handoff_session,handoff_liberty,liberty_$*,HANDOFF_CORNER=$* HANDOFF_OUTPUT=$@)
+		flow/scripts/handoff_liberty.tcl $(HANDOFF_CORNER_TCL) $(HANDOFF_CONSTRAINTS)
+	$(call handoff_session,flow/scripts/handoff_liberty.tcl,liberty_$*,HANDOFF_MODE=$(call handoff_mode,$*) \
+		HANDOFF_CORNER=$(call handoff_corner,$*) HANDOFF_OUTPUT=$@)
 
-# Copy each mode's constraints, then read them back at SS and FF with the tree built
-$(HANDOFF_DIR)/comp_slice_%.sdc: constraints/comp_slice_%.sdc $(HANDOFF_WORK)/database.sum $(HANDOFF_TIMING_INPUTS) \
-		flow/scripts/handoff_sdc.tcl $(HANDOFF_CORNER_TCL)
-	@mkdir -p $(@D)
-	cp $< $@
-	$(call handoff_session,handoff_sdc,sdc_$*_ss,HANDOFF_CORNER=ss HANDOFF_OUTPUT=$@)
-	$(call handoff_session,handoff_sdc,sdc_$*_ff,HANDOFF_CORNER=ff HANDOFF_OUTPUT=$@)
-	@echo "handoff: wrote $@ ($$(stat -c %s $@) bytes), a copy of $<"
+# Resolve each mode's constraints at each corner, and record the block timing they must give
+$(HANDOFF_DIR)/comp_slice_%.sdc $(HANDOFF_WORK)/timing_%.txt: $(HANDOFF_WORK)/database.sum $(HANDOFF_TIMING_INPUTS) \
+		flow/scripts/handoff_sdc.tcl $(HANDOFF_CORNER_TCL) $(HANDOFF_CONSTRAINTS)
+	$(call handoff_session,flow/scripts/handoff_sdc.tcl,sdc_$*,HANDOFF_MODE=$(call handoff_mode,$*) \
+		HANDOFF_CORNER=$(call handoff_corner,$*) HANDOFF_OUTPUT=$(HANDOFF_DIR)/comp_slice_$*.sdc \
+		HANDOFF_REFERENCE=$(HANDOFF_WORK)/timing_$*.txt)
 
-# Compare the pins of the abstract, the netlist and the timing models
+# Check the pins across the views, then time each hand-off SDC on the views alone
 HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)
+HANDOFF_CHECK_REFERENCE ?= $(HANDOFF_WORK)
 
 handoff-check:
-	HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR) $(HANDOFF_RUN) scripts/check_handoff.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	@status=0; \
+	HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR) $(HANDOFF_RUN) scripts/check_handoff.tcl 2>&1 | tee $(HANDOFF_LOGS)/check_pins.log || status=1; \
+	for scene in $(HANDOFF_SCENES); do \
+		HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR) HANDOFF_CHECK_REFERENCE=$(HANDOFF_CHECK_REFERENCE) \
+		HANDOFF_MODE=$${scene%_*} HANDOFF_CORNER=$${scene#*_} \
+		$(HANDOFF_RUN) scripts/check_handoff_timing.tcl 2>&1 | tee $(HANDOFF_LOGS)/check_timing_$$scene.log || status=1; \
+	done; \
+	grep -h "^check_handoff\(_timing\)\?: \(PASS\|FAIL\)" $(HANDOFF_LOGS)/check_pins.log \
+		$(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_LOGS)/check_timing_$(scene).log) || true; \
+	exit $$status
+
+# Show that the timing check fails on a hand-off SDC with one port delay moved by 5 ps
+# The worst slack does not move with cmd_ready, so only the comparison port by port finds it.
+HANDOFF_FAULT = $(HANDOFF_WORK)/fault
+
+handoff-check-fault: $(HANDOFF_DIR)/comp_slice.v $(HANDOFF_DIR)/comp_slice.spef $(HANDOFF_DIR)/comp_slice_func_ss.sdc
+	rm -rf $(HANDOFF_FAULT)
+	mkdir -p $(HANDOFF_FAULT)
+	ln -s $(abspath $(HANDOFF_DIR)/comp_slice.v) $(abspath $(HANDOFF_DIR)/comp_slice.spef) $(HANDOFF_FAULT)/
+	awk '/^set_output_delay -clock clk -max [0-9.]+ \[get_ports cmd_ready\]$$/ { $$5 = sprintf("%.3f", $$5 + 5); moved++ } { print } END { exit moved != 1 }' \
+		$(HANDOFF_DIR)/comp_slice_func_ss.sdc > $(HANDOFF_FAULT)/comp_slice_func_ss.sdc
+	@diff $(HANDOFF_DIR)/comp_slice_func_ss.sdc $(HANDOFF_FAULT)/comp_slice_func_ss.sdc || true
+	@if HANDOFF_CHECK_DIR=$(HANDOFF_FAULT) HANDOFF_CHECK_REFERENCE=$(HANDOFF_CHECK_REFERENCE) HANDOFF_MODE=func HANDOFF_CORNER=ss \
+		$(HANDOFF_RUN) scripts/check_handoff_timing.tcl 2>&1 | tee $(HANDOFF_FAULT)/check.log; then \
+		echo "FAIL: handoff-check-fault: the timing check passed with a moved port delay"; exit 1; fi
+	@grep -q "^FAIL: cmd_ready setup/hold slack" $(HANDOFF_FAULT)/check.log || \
+		{ echo "FAIL: handoff-check-fault: the timing check failed, but not on cmd_ready"; exit 1; }
+	@echo "handoff-check-fault: the timing check failed as expected: $$(grep -m1 '^FAIL: cmd_ready' $(HANDOFF_FAULT)/check.log)"

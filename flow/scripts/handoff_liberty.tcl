@@ -3,12 +3,13 @@
 source flow/scripts/handoff_corner.tcl
 set work $::env(HANDOFF_WORK)
 set output $::env(HANDOFF_OUTPUT)
+set mode $::env(HANDOFF_MODE)
 
-# Write the functional constraints without driving cells
+# Write the mode's constraints without driving cells
 # write_timing_model would count the clock port's driver into every arc, and an input's driver
 # into its setup and hold. The top times its own drivers.
-set source constraints/comp_slice_func.sdc
-set views_sdc $work/comp_slice_func_views_[string tolower $tag].sdc
+set source constraints/comp_slice_$mode.sdc
+set views_sdc $work/comp_slice_${mode}_views_$corner.sdc
 set stream [open $source]
 set lines [split [read $stream] \n]
 close $stream
@@ -33,11 +34,9 @@ close $stream
 puts "handoff: $views_sdc holds $source without its $dropped set_driving_cell lines"
 
 read_mode_constraints $views_sdc
-report_worst_slack -max
-report_worst_slack -min
 
 # Write the model
-set library comp_slice_[string tolower $tag]
+set library comp_slice_${mode}_$corner
 set model $work/$library.lib
 write_timing_model -library_name $library -cell_name comp_slice $model
 
@@ -68,5 +67,31 @@ set arcs [regexp -all {timing\(\)} $text]
 if {![regexp {pin\("clk"\).*?min_clock_tree_path.*?values\("([0-9.]+)"\).*?max_clock_tree_path.*?values\("([0-9.]+)"\)} $text -> early late]} {
     error "$output gives no clock insertion delay on clk"
 }
-puts [format "handoff: wrote %s (%d bytes), library %s at %s %.2f V, %d pins, %d arcs, clock insertion %.1f to %.1f ps" \
+
+# Compare the insertion delay with the tree's own
+# The model gives the insertion without derates, from the clk port to the earliest and the
+# latest register clock pin, so the derates are dropped for this measure.
+unset_timing_derate
+sta::worst_slack_cmd max
+set earliest {}
+set latest {}
+foreach pin [all_registers -clock_pins] {
+    foreach side {min max} {
+        set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            set time [sta::time_sta_ui [$path arrival]]
+            if {$side eq "min"} {
+                set earliest [expr {$earliest eq "" ? $time : min($earliest, $time)}]
+            } else {
+                set latest [expr {$latest eq "" ? $time : max($latest, $time)}]
+            }
+        }
+        $paths finish
+    }
+}
+if {$earliest eq "" || abs($earliest - $early) > 0.5 || abs($latest - $late) > 0.5} {
+    error "$output gives clock insertion $early to $late ps, the tree $earliest to $latest ps"
+}
+puts [format "handoff: wrote %s (%d bytes), library %s at %s %.2f V, %d pins, %d arcs, clock insertion %.1f to %.1f ps as the tree has it" \
     $output [file size $output] $library $tag $voltage $pins $arcs $early $late]
