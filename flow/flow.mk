@@ -53,7 +53,7 @@ $(eval $(call content_stamp,cts,$(FLOW_STAMPS)/place.sum flow/scripts/cts.tcl fl
 $(eval $(call content_stamp,postcts,$(FLOW_STAMPS)/cts.sum flow/scripts/postcts.tcl $(FLOW_TCL)))
 $(eval $(call content_stamp,grt,$(FLOW_STAMPS)/postcts.sum flow/scripts/grt.tcl $(FLOW_TCL)))
 $(eval $(call content_stamp,drt,$(FLOW_STAMPS)/grt.sum flow/scripts/drt.tcl $(FLOW_TCL)))
-$(eval $(call content_stamp,eco,$(FLOW_STAMPS)/drt.sum flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/sram_clocks.tcl $(FLOW_TCL)))
+$(eval $(call content_stamp,eco,$(FLOW_STAMPS)/drt.sum flow/scripts/eco_rounds.sh flow/scripts/extract.tcl flow/scripts/eco.tcl $(FLOW_TCL)))
 $(eval $(call content_stamp,final,$(FLOW_STAMPS)/eco.sum flow/scripts/final.tcl flow/scripts/timing_report.tcl $(FLOW_TCL)))
 $(eval $(call content_stamp,gds,$(FLOW_STAMPS)/final.sum))
 
@@ -115,9 +115,10 @@ $(FLOW_DIR)/grt.odb: $(FLOW_STAMPS)/grt.sum | $(FLOW_DIR)/postcts.odb
 $(FLOW_DIR)/route.odb: $(FLOW_STAMPS)/drt.sum | $(FLOW_DIR)/grt.odb
 	$(call run_stage,drt)
 
+# Rounds of extraction and repair, each session with a log of its own
 $(FLOW_DIR)/eco.odb: $(FLOW_STAMPS)/eco.sum | $(FLOW_DIR)/route.odb
-	$(call run_stage,extract)
-	$(call run_stage,eco)
+	@echo "flow: eco"
+	FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(FLOW_THREADS) bash flow/scripts/eco_rounds.sh || { rm -f $@; exit 1; }
 
 $(FINAL_DIR)/comp_slice.odb: $(FLOW_STAMPS)/final.sum | $(FLOW_DIR)/eco.odb
 	$(call run_stage,final)
