@@ -4,7 +4,7 @@ Design review
 
 The plan of the compositor slice was reviewed against the requirements before design work began, and reviewed a second time after its first fixes. Each finding below is a case that fails under the plan as it stood, with the fix that the specification now holds and the test or run that covers it. No requirement was eased.
 
-Bench runs are named by their plusargs (``+case=review``), and the reset runs are the four runs with ``+test=reset_*``. The specification lists every run under Verification. ``context_ownership`` and ``bank_pipeline`` are the Murphi models run by ``make model``. Run records are named by their titles. An entry marked planned does not exist yet and has not been run.
+Bench runs are named by their plusargs (``+case=review``), and the reset runs are the four runs with ``+test=reset_*``. The specification lists every run under Verification. ``context_ownership`` and ``bank_pipeline`` are the Murphi models run by ``make model``. Run records are named by their titles. An entry marked planned does not exist yet and has not been run. The rows L-01 to L-08 are faults that the layout runs found in the implementation of the plan, each with the run that first showed it.
 
 .. list-table::
    :header-rows: 1
@@ -88,8 +88,8 @@ Bench runs are named by their plusargs (``+case=review``), and the reset runs ar
    * - DR-15
      - The clock trunk was planned on M7, which runs vertically.
      - minor
-     - The trunk runs on M6 in the strip above the macro row, with drops on M7. The tree built so far is the tool's H-tree, and the trunk is still open.
-     - Run record *Clean run and full sign-off*: insertion delay at SS 259 to 335 ps from ``make check-insertion``; the trunk itself is not built
+     - The plan put the trunk on M6 with drops on M7. The tree that is built is the tool's H-tree with the ``clock_trunk`` spacing rule on its 68 upper nets, because it meets the insertion and port skew limits and an own trunk would leave the gated subtrees unbalanced. The trunk is not built.
+     - Run record *Closure run and sign-off*: insertion at SS 263 to 319 ps at flops, port skew 25.8 ps
    * - DR-16
      - E1 and E8 could not be both slice registers and per-bank registers at the macro pins.
      - minor
@@ -120,3 +120,43 @@ Bench runs are named by their plusargs (``+case=review``), and the reset runs ar
      - minor
      - Beats beyond group 63 are taken and discarded, with one encoding event per command. A count of 0 takes no beat and is counted. Counts of 65 to 127 take all their beats.
      - ``+case=review``, ``+case=random_1`` to ``+case=random_3``, tests/unit/model
+   * - L-01
+     - The grid joined M5 to M8 with stacked vias, leaving 1.6 um tall M6 pads and V7 cuts on 0.12 um M7 pads. Sign-off's DRC found M6.W.2 (100) and V7.M7.EN.1 (13) in run 07.
+     - serious
+     - Vertical M7 straps between the M6 and M8 straps, in the core and over the bank row, with each upper connection between neighbouring layers and its own cut pitch.
+     - Run record *Grid, pins and tree trial to global route* (DRC on the placed GDS) and *Closure run and sign-off* (drc)
+   * - L-02
+     - The bank grid reached the mesh only through the M5 straps beside the bank row, so each bank was fed sideways: static drop 4.07% on VDD and 3.86% on VSS at u_color_c0_p1 in run 07.
+     - serious
+     - The M7 straps cross the bank row, so each bank's M5 and M6 straps reach M8 from above. The M8 pairs are centred in their bands, so the top rows no longer hang on M7 alone.
+     - Run record *Closure run and sign-off* (ir)
+   * - L-03
+     - Hold at FF missed by 5.1 ps on two clip-bank inputs in run 07: the ECO added the SRAM clock buffers after reading the extracted wires and repaired hold on nets that had none.
+     - serious
+     - The SRAM clock buffers are built in the clock-tree stage. The ECO runs in bounded rounds, each timed on its own extraction, and fails unless the last one meets setup and 5 ps of hold at SS and FF.
+     - Run record *Closure run and sign-off* (slack, ECO rounds)
+   * - L-04
+     - Chain 11 ended on a flop whose Yosys synchronous clear is a data condition, so ``scan_out[11]`` was unknown after reset in run 07.
+     - serious
+     - The stitch ends each chain on a flop whose D-pin driver has an input on the synchronized reset net, found by connectivity, and a band without one borrows one.
+     - ``make reset-four-state`` and its fault target on the final netlist of run 09
+   * - L-05
+     - At two lanes the ``pix_`` pins stood in pixel order, so pixel 1's 40 pins sat in lane 0's band and pixel 2's in lane 1's, and about 80 wires crossed the lane region.
+     - minor
+     - Lane l's band of the west edge holds pixels l and l + ``LANES``, derived from ``LANES`` in the floorplan and its check.
+     - scripts/check_floorplan.tcl (lane order), run 07's database fails it
+   * - L-06
+     - The 97 command, handshake and scan input pins were packed into the top 6 um of the west edge, one pin per 1.3 M4 tracks, while the specification claimed one in nine.
+     - minor
+     - They take the edge beside the control strip above the bank row, one pin per 5.5 tracks, and the check holds every west pin at least four tracks from the next.
+     - scripts/check_floorplan.tcl (pin spacing)
+   * - L-07
+     - ``scan_en`` was held by case analysis in both modes, so its tree to 6,957 scan enables and the clock gates was never timed.
+     - minor
+     - ``shift`` leaves ``scan_en`` free, so the tree is timed against that mode's port budget and the chains through every scan input at 10 ns.
+     - Sign-off's slack and sdc checks in the ``shift`` mode, run 09
+   * - L-08
+     - The specification said that ``clk`` is routed with double spacing, and no rule of the flow created that.
+     - minor
+     - The clock-tree stage creates ``clock_trunk`` (double spacing on M4 to M7) and assigns it to the 68 clock nets above the leaves, with the builder's own rules off.
+     - Timing report of the final stage (clock rule), run 09

@@ -195,10 +195,10 @@ The timing check also failed on the block's own comp_slice_func.sdc given as a h
 When the pin check reads the four models into one session, OpenSTA warns (STA-1111) that the ``scan_en`` arcs of the shift models are missing from the first model. The warning is expected.
 
 
-Run 07
+Run 09
 ======
 
-The views were written from the final database of run 07 (build/flow/final/comp_slice.odb) with ``make handoff``. These are run 07 figures, not release figures.
+The views in build/handoff/ were written with ``make handoff`` from the final database of run 09 (runs/09-closure-sign-off.rst), the run that passed the block's sign-off. These are not release figures: the release run has not been made.
 
 .. list-table:: Worst slack in ps, the block's own constraints against the hand-off SDC on the views
    :header-rows: 1
@@ -210,63 +210,75 @@ The views were written from the final database of run 07 (build/flow/final/comp_
      - Hold, block
      - Hold, hand-off
    * - ``func`` SS
-     - 2.595
-     - 2.595
-     - 22.160
-     - 22.160
+     - 7.807
+     - 7.807
+     - 24.664
+     - 24.664
    * - ``func`` FF
-     - 204.383
-     - 204.383
-     - -5.112
-     - -5.112
+     - 211.556
+     - 211.556
+     - 7.437
+     - 7.437
    * - ``shift`` SS
-     - 3169.044
-     - 3169.044
-     - 22.160
-     - 22.160
+     - 2940.884
+     - 2940.884
+     - 24.664
+     - 24.664
    * - ``shift`` FF
-     - 3909.877
-     - 3909.876
-     - -5.112
-     - -5.112
+     - 3769.620
+     - 3769.620
+     - 7.437
+     - 7.437
 
-Every port's worst setup and hold slack agreed to within 0.001 ps in all four. The worst setup path at SS in ``func`` starts at ``tile_ready``, so the 340 ps budget on that port leaves 2.6 ps inside the block. In ``shift`` at SS the worst setup path runs from ``scan_en`` through its buffer tree to a scan enable pin. The hold miss at FF is the open one of the block's sign-off, on two clip-bank inputs. The port budgets count from ``u_stack_ctrl.snapshot0[89]$_SDFFE_PN0P_/CLK`` at SS (248.485 ps early, 289.247 ps late) and ``u_bank_seq.issue_beat[33]$_DFF_P_/CLK`` at FF (157.247 ps early, 181.257 ps late). The models give a clock tree path of 216.6 to 300.7 ps at SS and 136.9 to 202.3 ps at FF.
+Every port's worst setup and hold slack agreed to within 0.001 ps in all four. The port budgets count from a register whose clock arrives 250.390 ps (early) and 290.685 ps (late) after ``clk`` at SS, and 156.895 ps and 181.995 ps at FF, and each SDC names it. The models give a clock tree path of 212.1 to 274.4 ps at SS and 138.2 to 188.8 ps at FF.
 
-.. list-table:: Views of run 07
+.. list-table:: Manifest of run 09
    :header-rows: 1
-   :widths: 34 18 48
+   :widths: 34 16 50
 
    * - File
      - Bytes
-     - Session
+     - SHA-256
    * - ``comp_slice.gds``
-     - 75,623,992
-     - copy
+     - 75,638,746
+     - 853c8a6f2d619c2417bb62ebd72c589a15220553e710b6fe5cc1d846e557ae6b
    * - ``comp_slice.lef``
-     - 66,987
-     - 23 s
+     - 66,873
+     - 4230b14ef0a06c91b5e72e2732cafe7499c4f4ed74835d303f8329add7c9209f
    * - ``comp_slice.v``
-     - 6,610,421
-     - 4 s
+     - 6,619,621
+     - 790c236f5c17001b3c537d76f12519037888c2b8a1c1399876d0e46cf9eb6f03
    * - ``comp_slice.spef``
-     - 85,578,578
-     - 42 s
+     - 85,848,339
+     - b1f3ad62d1d47df205a19fc4ff987cdb634f3f7818da426e049be00dca140ad9
    * - ``comp_slice_scan.txt``
-     - 406,290
-     - 4 s
-   * - ``comp_slice_func_ss.lib``, ``comp_slice_func_ff.lib``
-     - 322,006 and 321,177
-     - 76 s and 83 s
-   * - ``comp_slice_shift_ss.lib``, ``comp_slice_shift_ff.lib``
-     - 322,488 and 321,659
-     - 79 s and 74 s
-   * - ``comp_slice_func_ss.sdc``, ``comp_slice_func_ff.sdc``
-     - 3,435 and 3,431
-     - 87 s and 104 s
-   * - ``comp_slice_shift_ss.sdc``, ``comp_slice_shift_ff.sdc``
-     - 2,528 and 2,522
-     - 103 s and 98 s
+     - 406,307
+     - 1b1f26db88bdeee135bccf152e2fd5b3ddf408eb3b125faae9047e2c8c594ea5
+   * - ``comp_slice_func_ss.lib``
+     - 322,186
+     - c34ab1bb1c408a432eef713fcd96a39aa6c26f1cc810c5644645bd69dc00c694
+   * - ``comp_slice_func_ff.lib``
+     - 321,339
+     - 851a0bc8c91036bf199e4270fa06557d68c0f85d44288327cc7fc0bed44d3a22
+   * - ``comp_slice_shift_ss.lib``
+     - 322,668
+     - 9a1d1e06e08e5fc64ab9276ec08fc62450a5d016afd5b691372a9386281c2590
+   * - ``comp_slice_shift_ff.lib``
+     - 321,821
+     - 0d5d31fca250ef5e722d14d97618aee6ff4e55f37ef8d06918dcd66b9db7e6d6
+   * - ``comp_slice_func_ss.sdc``
+     - 3,429
+     - 2d47187c640548d562a880d4bf582c3a1ee0345543e210b45bcf4f7569438654
+   * - ``comp_slice_func_ff.sdc``
+     - 3,435
+     - ed6635d14f123199c0fe0f1b242c66ed903630dcdbd13db4bfe8280452ed07ff
+   * - ``comp_slice_shift_ss.sdc``
+     - 2,522
+     - ec5b6742c6529d242daa1acc1fd06891c7776735de02afbb6d87add1f541b0ff
+   * - ``comp_slice_shift_ff.sdc``
+     - 2,526
+     - e9bb232645d68f4e22b320791903a60621104d3ca86e08e3c2955b612ca2eedc
 
-From empty folders the whole target took 18 minutes, 5 of them in the checks, while a routing run shared the machine. The SPEF carries the date of its extraction, so its SHA-256 changes with every run even when the database does not.
+The target took about 18 minutes from empty folders, 5 of them in the checks, while the sign-off command shared the machine. The SPEF carries the date of its extraction, so its SHA-256 changes with every run even when the database does not. In run 07 the same target passed on that run's database, whose hold miss at FF (-5.1 ps) the views showed unchanged.
 
-What was not verified: no top-level flow has read the abstract, the models or the SDCs, and no router at the top has reached the pins through the abstract's blockage. The scan description was compared with the chains that the scan shift simulation traces in the netlist of run 07 (same flops in the same order, same polarity at ``scan_out``), but no ATPG tool has read it.
+What was not verified: no top-level flow has read the abstract, the models or the SDCs, and no router at the top has reached the pins through the abstract's blockage. The scan description of run 07 was compared with the chains that the scan shift simulation traces in that run's netlist (same flops in the same order, same polarity at ``scan_out``); for run 09 only the description's own checks ran. No ATPG tool has read it.

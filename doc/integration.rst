@@ -2,56 +2,109 @@
 Compositor slice integration
 =============================
 
-``comp_slice`` is delivered as one hard block, which the GPU top places four times, once for each slice. Each instance takes commands from the binner and pixels from its rasterizer on the west edge and sends finished tiles to writeback on the east edge. Every instance runs on the core clock and has its own reset input. The block is built with ``LANES`` = 2, which sets its size but not its ports. The ports and their rules are given in the interface description, and the sizes, limits and budgets in the specification.
+``comp_slice`` is delivered as one hard block, which the GPU top places four times, once for each slice. Each instance takes commands from the binner and pixels from its rasterizer on the west edge and sends finished tiles to writeback on the east edge. Every instance runs on the core clock and has its own reset input. The block is built with ``LANES`` = 2, which sets its size but not its ports. The ports and their rules are given in the interface description, and the sizes, limits and budgets in the specification. Figures below name the run that measured them. Run 09 is the clean run of the closure (runs/09-closure-sign-off.rst).
 
 
 Hand-off views
 ==============
 
-The views are built from the final routed database into build/handoff/ by ``make handoff``. The hand-off guide describes how each view is written and what the timing models leave out.
+``make handoff`` writes the views from the final routed database into build/handoff/, with a manifest of their sizes and SHA-256. The hand-off guide describes each view, how it is written and what it leaves out.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 36 64
 
    * - File
      - Contents
    * - ``comp_slice.gds``
      - layout, with the SRAM macros as references to the ASAP7 platform's cells
    * - ``comp_slice.lef``
-     - abstract with the outline, pins and routing blockages
-   * - ``comp_slice_ss.lib``, ``comp_slice_ff.lib``
-     - Liberty timing model at SS and FF
+     - abstract with the outline, signal pins on M4, supply pins on M9 and blockages on M1 to M8
+   * - ``comp_slice_func_ss.lib``, ``comp_slice_func_ff.lib``, ``comp_slice_shift_ss.lib``, ``comp_slice_shift_ff.lib``
+     - timing models of each mode at SS and FF, each written with one corner loaded
    * - ``comp_slice.v``
-     - final netlist, with scan inserted
+     - final netlist, with scan and the clock tree
    * - ``comp_slice.spef``
-     - extracted parasitics of the final netlist
-   * - ``comp_slice_func.sdc``, ``comp_slice_shift.sdc``
-     - constraints of the two modes
+     - extracted parasitics, one file for SS and FF, because the platform has one set of extraction rules
+   * - ``comp_slice_func_ss.sdc`` and the three others
+     - constraints of each mode and corner, with the port delays resolved to numbers and no file sourced
+   * - ``comp_slice_scan.txt``
+     - each chain's ports, length and flops in shift order
+   * - ``comp_slice_manifest.txt``
+     - size and SHA-256 of every view
 
-The SRAM models of the ASAP7 platform have a typical view only, which the block derates at every corner. Timing in the Liberty models and the SPEF-based figures that include a macro path are therefore estimates.
+Each view leaves something out. The abstract has no antenna values, so the top cannot judge antennas on nets that cross the block's edge from it. The timing models give setup and hold as single values for a 0 ps transition at the pin. The SRAM models of the ASAP7 platform have a typical view only, which the block derates by 10% at every corner, so figures that include a macro path are estimates.
 
 
 Placing the block
 =================
 
-You place each of the four instances in R0 or MX, so that the inputs stay on the west edge and tile out on the east edge. Place the rasterizer against the west edge of its slice, because the ``pix_`` budget assumes an adjacent source. The binner can be further away, and writeback sits east of the slices.
+The block is 227.88 x 113.94 um. You place each instance in R0 or MX, so that the inputs stay on the west edge and tile out on the east edge. MX mirrors the block about its horizontal axis, so the pin order on both edges runs from north to south: the command pins then sit at the south end of the west edge, and lane 0's pixel pins at the north end. Rotations and MY are not allowed, because they move the inputs off the west edge. Place the rasterizer against the west edge of its slice, because the ``pix_`` budget assumes an adjacent source. The binner can be further away, and writeback sits east of the slices.
 
-The block uses M1 to M7 for signals and M8 and M9 for its power grid. The LEF blocks M1 to M8 over the block except at the signal pins, so the top routes no signal across it. The block's M9 straps are its supply pins, and the top lays its own M9 straps on them.
+The block uses M1 to M7 for signals and M8 and M9 for its power grid. The LEF blocks M1 to M8 over the block except at the signal pins, so the top routes no signal across it. Keep a halo of 2.16 um (the block's own margin around its core) free of the top's cells on every side, so that the pins on M4 can be reached.
 
 
-Port budgets
-============
+Power
+=====
 
-The port budgets of the specification (section Timing budgets) give the share of each cycle that belongs to the top. Each share is measured from the mean clock arrival at the slice's registers. For every input, the path from the launching register in the binner, the rasterizer or writeback to the slice's pin, with its wire and buffers, must fit its share at SS. For every output, the path from the slice's pin to the capturing register must fit its share in the same way. The block meets hold with a delay of 0 outside it, so the top adds no hold margin at these pins beyond its own clock skew.
+The supply pins are the block's M9 straps: 11 of VDD and 11 of VSS, 1.6 um wide, vertical, at a pitch of 21.6 um for each supply. The first VSS strap starts 5.36 um from the block's west edge and the first VDD strap 7.36 um from it. Lay the top's M9 straps on these pins with the same pitch and offset, and never let a strap of one supply cross a pin of the other.
 
-No signal passes through the block from an input to an output without a register, so you can time each side of the block on its own.
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - power of one instance on the workload, macros included (run 09)
+     - 66.1 mW
+   * - of which the six macros, from their Liberty (run 09)
+     - 34.5 mW
+   * - macro power that the drop analysis assumes, as the specification states
+     - 3.0 mW per color bank, 1.2 mW per clip bank
+   * - static IR drop inside the block, from its M9 pins (run 09)
+     - 1.32% on VDD (9.3 mV), 1.44% on VSS (10.1 mV)
+   * - share of the 3% limit left for the top's grid
+     - 1.56% (10.9 mV) on the worse rail
+
+The specification's 3% limit covers the drop from the chip's bumps to every cell, so the top's grid must keep its own drop to the block's M9 pins within what the block leaves.
 
 
 Clock
 =====
 
-``clk`` enters at the top of the west edge. The block's insertion delay stays within the specification's limit at SS (section Clock tree). Balance the rasterizer's and writeback's clock trees to that limit, so that the port budgets hold as they were derived. Drive ``clk`` with a buffer of at least the strength of ``BUFx4_ASAP7_75t_L``, which is what the block's constraints assume.
+``clk`` enters on the west edge above the lane pins, 87.1 um from the south edge. Drive it with a buffer of at least the strength of ``BUFx4_ASAP7_75t_L``, which is what the block's constraints assume. The insertion delay from the pin to the sinks, which the rasterizer's and writeback's trees must be balanced to, is given here from the final database of run 09.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sinks
+     - SS (ps)
+     - FF (ps)
+   * - scan flops, min to max
+     - 263.2 to 318.6
+     - 162.0 to 209.8
+   * - SRAM clock pins
+     - 277.4 to 300.1
+     - 170.8 to 190.9
+   * - clock gates
+     - 132.9 to 136.1
+     - 85.4 to 87.9
+   * - mean arrival at the registers, which the port budgets count from
+     - 270.5
+     - 169.4
+
+The table is read with the sign-off constraints: 5% derate, and ``clk`` driven by ``BUFx4_ASAP7_75t_L``. The timing models give the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` without derate and without the driver, 212.1 to 274.4 ps at SS and 138.2 to 188.8 ps at FF in run 09, because the top applies its own derate and drives ``clk`` itself.
+
+
+Port budgets and hold
+=====================
+
+The port budgets of the specification (section Timing budgets) give the share of each cycle that belongs to the top. Each share is measured from the mean clock arrival at the slice's registers. For every input, the path from the launching register in the binner, the rasterizer or writeback to the slice's pin, with its wire and buffers, must fit its share at SS. For every output, the path from the slice's pin to the capturing register must fit its share in the same way. The hand-off SDCs hold these budgets as numbers against ``clk`` at each corner.
+
+The block meets hold with a delay of 0 outside it, so the top adds no hold margin at these pins beyond its own clock skew. Inside the block, the ECO keeps at least 5 ps of hold slack at SS and FF, because flat timing at the top reads hold inside a block a few picoseconds worse than the block alone.
+
+No signal passes through the block from an input to an output without a register, so you can time each side of the block on its own.
 
 
 Reset
@@ -61,16 +114,10 @@ The reset rule of the interface description (section Reset) must hold at the top
 
 The rule is needed because ``pix_`` has no framing. After a reset in the middle of a FILL, the block would take the rest of that FILL's beats as the beats of the next command, and every later tile would be wrong.
 
-If only the binner or the rasterizer is reset, reset the slice with it. Hold ``rst_n`` low for at least the specification's minimum reset length.
+If only the binner or the rasterizer is reset, reset the slice with it. Hold ``rst_n`` low for at least the specification's minimum reset length of 12 cycles.
 
 
 Scan
 ====
 
-Each bit of ``scan_in`` starts a chain that ends at the same bit of ``scan_out``. One ``scan_en`` drives every scan flop and clock gate of the block. Hold ``scan_en`` at 0 in normal operation. In the ``shift`` mode, the top's scan routing to and from the block must fit the port budget of that mode in the specification (section Timing budgets). The synchronizer flops of the reset are on no chain.
-
-
-Power
-=====
-
-The supply pins are the M9 straps of the block, VDD and VSS. Connect the top's mesh to every strap. The static IR drop limit of the specification is measured from these pins. The top's grid adds its own drop in series, so count the slice's share in the chip's budget.
+Each bit of ``scan_in`` starts a chain that ends at the same bit of ``scan_out``. The 24 chains hold 287 to 291 flops each, all 6,957 scan flops of the block, and ``comp_slice_scan.txt`` lists them in shift order. The scan flop has only an inverting output, so the data inverts at every flop, and the description gives each flop's polarity. One ``scan_en`` drives every scan flop and clock gate of the block. Hold ``scan_en`` at 0 in normal operation. In the ``shift`` mode (100 MHz) ``scan_en`` is timed like the other ports, and the top's scan routing to and from the block must fit that mode's port budget of 40% of the period. Each chain ends on a flop that the reset clears, so ``scan_out`` is known after reset. The synchronizer flops of the reset are on no chain.

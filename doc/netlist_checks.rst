@@ -201,4 +201,23 @@ The other chains end in their own bands, on flops of ``u_stack_ctrl`` (counter s
      - pass, ``tile_last`` unknown in every cycle, and ``scan_out[11]`` unknown in every cycle once moved onto ``u_drain.out_beat[116]``
      - 62 s
 
-These results come from the global placement database, before repair, the clock tree and the ECO. The final netlist of a full run with this stitch has not been checked.
+These results come from the global placement database, before repair, the clock tree and the ECO.
+
+On the final netlist of the run record *Closure run and sign-off* (run 09), which was built with this stitch from synthesis, only chain 23 had no cleared flop in its band. It took ``u_stack_ctrl.snapshot0[115]`` from chain 17, 21.9 um from its east end, and chain 11 ended in its own band on ``u_stack_ctrl.snapshot0[93]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Check
+     - Result
+     - Run time
+   * - ``make scan-shift``
+     - pass, 24 chains of 287 to 291 flops, all 6,957 scan flops on exactly one chain
+     - 99 s
+   * - ``make reset-four-state``
+     - pass, all 29 control outputs known from F3 to 100 edges after R2
+     - 16 s
+   * - ``make reset-four-state-fault``
+     - pass, ``tile_last`` unknown in every cycle, and ``scan_out[11]`` unknown in every cycle once moved from ``u_stack_ctrl.snapshot0[93]`` onto ``u_drain.out_beat[93]``, which the reset does not clear
+     - 45 s
