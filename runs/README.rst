@@ -106,3 +106,13 @@ Each run that decided something has a short record beside this table, with its l
      - not routed; sign-off DRC on the placed GDS finds neither grid rule
      - 7,957 (design area less the macros)
      - 08-grid-pins-trial.rst
+   * - 09
+     - RTL 0ccb3b6, flow c2c67fd (stages to detailed routing at a5de303 with identical stamps), pending emptied at 992ab03
+     - GDS and full sign-off
+     - +7.8 (sign-off, extracted)
+     - 0.00
+     - +7.4 (sign-off, FF)
+     - 0
+     - 0 after routing and after the ECO; sign-off DRC none beyond a stock block's
+     - 7,828.9
+     - 09-closure-sign-off.rst
