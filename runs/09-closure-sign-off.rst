@@ -91,6 +91,16 @@ That was the first pass, from a checkout outside the project's usual place, wher
     SIGNOFF PASS comp_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     signoff: sign-off command exit 0, own checks exit 0, 1421 s
 
+Other figures of the second pass's report (build/signoff/full/report.json); the first pass gave the same on the same database:
+
+.. code-block:: text
+
+    lines_percent 100.0, branches_percent 99.74, mutants_percent 90.0, control_mutants_percent 90.0
+    synth_cells 54508, placed_cells 57992, cell_area_um2 7828.9, utilisation_pct 58.3, die_area_um2 25964.6
+    hold_slack_func_SS_ns 0.024664, hold_slack_func_TT_ns 0.014167, hold_slack_func_FF_ns 0.007437
+    clock_latency_ns 0.2705, clock_skew_ns 0.0501, port_skew_ns 0.0258, clock_slew_ps 31.9
+    power_mw 66.10, macro_power_mw 34.51, ir_drop_pct 1.437, drc_violations 0, router_violations 0
+
 The drop was 9.26 mV (1.32%) on VDD and 10.06 mV (1.44%) on VSS, both worst at the odd clip bank ``u_clip_p0`` (106.0, 23.3), where the narrow clip column is crossed by the fewest M7 straps. Run 07's worst was 28.5 mV (4.07%) on VDD at ``u_color_c0_p1``. DRC judged 56 of the die's 276 windows and found nothing beyond the 17 rules that stock blocks break too (23,718 markers).
 
 Own checks, from the same ``make signoff``:
