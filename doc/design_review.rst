@@ -4,7 +4,7 @@ Design review
 
 The plan of the compositor slice was reviewed against the requirements before design work began, and reviewed a second time after its first fixes. Each finding below is a case that fails under the plan as it stood, with the fix that the specification now holds and the test or run that covers it. No requirement was eased.
 
-Bench runs are named by their plusargs (``+case=review``), and the reset runs are the four runs with ``+test=reset_*``. The specification lists every run under Verification. ``context_ownership`` and ``bank_pipeline`` are the Murphi models run by ``make model``. Run records are named by their titles. An entry marked planned does not exist yet and has not been run. The rows L-01 to L-08 are faults that the layout runs found in the implementation of the plan, each with the run that first showed it.
+Bench runs are named by their plusargs (``+case=review``), and the reset runs are the four runs with ``+test=reset_*``. The specification lists every run under Verification. ``context_ownership`` and ``bank_pipeline`` are the Murphi models run by ``make model``. Run records are named by their titles. An entry marked planned does not exist yet and has not been run. The rows L-01 to L-08 are faults that the layout runs found in the implementation of the plan, each with the run that first showed it, and H-01 to H-04 are faults of the hand-off views.
 
 .. list-table::
    :header-rows: 1
@@ -160,3 +160,23 @@ Bench runs are named by their plusargs (``+case=review``), and the reset runs ar
      - minor
      - The clock-tree stage creates ``clock_trunk`` (double spacing on M4 to M7) and assigns it to the 68 clock nets above the leaves, with the builder's own rules off.
      - Timing report of the final stage (clock rule), run 09
+   * - H-01
+     - The hand-off SDCs sourced a Tcl file of the sign-off command, which the top owner does not have, and their port budgets resolved against registers that the abstract and the Liberty do not hold.
+     - serious
+     - One SDC for each mode and corner, with every port delay resolved to a number against ``clk`` on the final tree, nothing sourced, and each exception with its reason.
+     - ``make handoff``: the views alone give the block's worst slack and every port's slack within 1 ps (run 09: 0.001 ps); ``make handoff-check-fault``
+   * - H-02
+     - With both corners loaded, the fast timing model takes the slow corner's clock-to-output, which hides hold misses at the top.
+     - serious
+     - Each model is written in a session with only its own corner loaded.
+     - ``make handoff`` sessions, run 09
+   * - H-03
+     - ``write_timing_model`` counts the driving cell of ``clk`` into every arc (about 25 ps), so the top would read hold from the block better than flat timing does.
+     - minor
+     - The models are written from constraints without ``set_driving_cell``, and the integration notes say how the insertion figures differ from the models' clock tree paths.
+     - doc/handoff.rst, doc/integration.rst, run 09
+   * - H-04
+     - There was no model of the ``shift`` mode, so ``scan_en`` and the scan ports had no arcs at the top.
+     - minor
+     - A ``shift`` model at SS and FF, with ``scan_en`` free, beside the ``func`` models.
+     - scripts/check_handoff.tcl (``scan_en`` arcs only in the ``shift`` models), run 09
