@@ -42,6 +42,14 @@ Flow
      - +24.7 SS, +8.1 FF
      - meets the targets, no repair
 
+The ECO stage was seen to fail once, on a copy of this run's routed database with the hold target set to an impossible 200 ps and one round. It repaired, rerouted, extracted again and stopped without writing ``eco.odb``:
+
+.. code-block:: text
+
+    eco: eco_1.odb extracted: setup 7.8 ps at SS, hold 24.7 ps at SS and 8.1 ps at FF, 0 slew, capacitance or fanout violations
+    ERROR: eco_1.odb misses the targets (setup 0 ps at SS, hold 200 ps at SS and FF, no violation)
+    eco: the targets are missed after 1 rounds, no eco.odb written
+
 The final stage's timing report, on its own extraction:
 
 .. code-block:: text
