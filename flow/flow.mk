@@ -52,12 +52,13 @@ $(eval $(call content_stamp,place,$(FLOW_STAMPS)/gpl.sum flow/scripts/place.tcl 
 $(eval $(call content_stamp,cts,$(FLOW_STAMPS)/place.sum flow/scripts/cts.tcl flow/scripts/sram_clocks.tcl $(FLOW_TCL)))
 $(eval $(call content_stamp,postcts,$(FLOW_STAMPS)/cts.sum flow/scripts/postcts.tcl $(FLOW_TCL)))
 $(eval $(call content_stamp,grt,$(FLOW_STAMPS)/postcts.sum flow/scripts/grt.tcl $(FLOW_TCL)))
-$(eval $(call content_stamp,drt,$(FLOW_STAMPS)/grt.sum flow/scripts/drt.tcl $(FLOW_TCL)))
-$(eval $(call content_stamp,eco,$(FLOW_STAMPS)/drt.sum flow/scripts/eco_rounds.sh flow/scripts/extract.tcl flow/scripts/eco.tcl $(FLOW_TCL)))
+$(eval $(call content_stamp,drt,$(FLOW_STAMPS)/grt.sum flow/scripts/drt.tcl flow/scripts/route_check.tcl $(FLOW_TCL)))
+$(eval $(call content_stamp,eco,$(FLOW_STAMPS)/drt.sum flow/scripts/eco_rounds.sh flow/scripts/extract.tcl flow/scripts/eco.tcl flow/scripts/route_check.tcl $(FLOW_TCL)))
 $(eval $(call content_stamp,final,$(FLOW_STAMPS)/eco.sum flow/scripts/final.tcl flow/scripts/timing_report.tcl $(FLOW_TCL)))
 $(eval $(call content_stamp,gds,$(FLOW_STAMPS)/final.sum))
 
-.PHONY: FORCE synth floorplan pdn scan slices gpl place cts postcts grt drt eco final gds picture check-floorplan check-slices
+.PHONY: FORCE synth floorplan pdn scan slices gpl place cts postcts grt drt eco final gds picture check-floorplan check-slices \
+	route-check-fault
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -145,3 +146,25 @@ check-floorplan: $(CHECK_DB)
 
 check-slices: $(CHECK_DB)
 	CHECK_DB=$(CHECK_DB) $(OPENROAD_RUN) scripts/check_slices.tcl
+
+# Show that both routing stages stop on a router report with violations and write no database
+# The report is the router's own from run 09's route at iteration 5 (four end-of-line violations).
+ROUTE_FAULT = $(FLOW_DIR)/route_fault
+route_case = ROUTE_STAGE=$(1) ROUTE_REPORT=$(2) ROUTE_OUTPUT=$(ROUTE_FAULT)/$(1).odb \
+	openroad -exit -no_init -no_splash -threads 1 tests/route/check_report.tcl
+
+route-check-fault:
+	@rm -rf $(ROUTE_FAULT); mkdir -p $(ROUTE_FAULT); : > $(ROUTE_FAULT)/clean.rpt
+	@for stage in drt eco; do \
+		for report in tests/cases/route_violations.rpt tests/cases/route_unparsed.rpt $(ROUTE_FAULT)/missing.rpt; do \
+			if $(call route_case,$$stage,$$report) > $(ROUTE_FAULT)/case.log 2>&1; then \
+				cat $(ROUTE_FAULT)/case.log; echo "FAIL: route-check-fault: $$stage passed on $$report"; exit 1; fi; \
+			if [ -e $(ROUTE_FAULT)/$$stage.odb ]; then \
+				echo "FAIL: route-check-fault: $$stage wrote its database on $$report"; exit 1; fi; \
+			echo "route-check-fault: $$stage stopped on $$(basename $$report): $$(grep -m1 ERROR $(ROUTE_FAULT)/case.log)"; \
+		done; \
+		$(call route_case,$$stage,$(ROUTE_FAULT)/clean.rpt) > $(ROUTE_FAULT)/case.log 2>&1 || \
+			{ cat $(ROUTE_FAULT)/case.log; echo "FAIL: route-check-fault: $$stage stopped on an empty report"; exit 1; }; \
+		test -e $(ROUTE_FAULT)/$$stage.odb || { echo "FAIL: route-check-fault: $$stage wrote nothing on an empty report"; exit 1; }; \
+		echo "route-check-fault: $$stage wrote its database on an empty report"; \
+	done

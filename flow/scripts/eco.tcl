@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/scripts/corners.tcl
 source flow/scripts/constraints.tcl
+source flow/scripts/route_check.tcl
 set flow_dir $::env(FLOW_DIR)
 set input $::env(ECO_INPUT)
 set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : ""}]
@@ -170,15 +171,5 @@ for {set attempt 1} {1} {incr attempt} {
 }
 global_connect
 
-# Count the violations in this route's own report
-# The database also keeps the markers of the first route's report at iteration 5, so the
-# count is taken from the report file, which the route writes anew.
-set report $flow_dir/reports/${stem}_violations.rpt
-if {![file exists $report]} {
-    puts "ERROR: the router wrote no violation report"
-    exit 1
-}
-set channel [open $report]
-puts "eco: [regexp -all {violation type:} [read $channel]] routing violations left"
-close $channel
-write_db $output
+# Stop on any violation left in this route's own report
+write_clean_route eco $flow_dir/reports/${stem}_violations.rpt $output
