@@ -20,7 +20,7 @@ HANDOFF_SCENES := func_ss func_ff shift_ss shift_ff
 handoff_mode = $(firstword $(subst _, ,$(1)))
 handoff_corner = $(lastword $(subst _, ,$(1)))
 
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/comp_slice,.gds .lef .v .spef _scan.txt) \
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/comp_slice,.gds .lef .v _lvs.v .spef _scan.txt) \
 	$(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_DIR)/comp_slice_$(scene).lib $(HANDOFF_DIR)/comp_slice_$(scene).sdc)
 HANDOFF_REFERENCES = $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_WORK)/timing_$(scene).txt)
 HANDOFF_MANIFEST = $(HANDOFF_DIR)/comp_slice_manifest.txt
@@ -34,8 +34,8 @@ define handoff_session
 		echo "handoff: $(2) session took $$((SECONDS - start)) s"
 endef
 
-.PHONY: handoff handoff-gds handoff-lef handoff-netlist handoff-spef handoff-lib handoff-sdc handoff-scan \
-	handoff-check handoff-check-fault handoff-always
+.PHONY: handoff handoff-gds handoff-lef handoff-netlist handoff-lvs-netlist handoff-spef handoff-lib handoff-sdc handoff-scan \
+	handoff-check handoff-check-fault handoff-lvs-fault handoff-always
 
 # Run the sessions one at a time, so that the hand-off takes four threads at most
 .NOTPARALLEL: handoff handoff-lib handoff-sdc handoff-check
@@ -58,6 +58,7 @@ handoff: $(HANDOFF_VIEWS)
 handoff-gds: $(HANDOFF_DIR)/comp_slice.gds
 handoff-lef: $(HANDOFF_DIR)/comp_slice.lef
 handoff-netlist: $(HANDOFF_DIR)/comp_slice.v
+handoff-lvs-netlist: $(HANDOFF_DIR)/comp_slice_lvs.v
 handoff-spef: $(HANDOFF_DIR)/comp_slice.spef
 handoff-lib: $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_DIR)/comp_slice_$(scene).lib)
 handoff-sdc: $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_DIR)/comp_slice_$(scene).sdc)
@@ -92,6 +93,9 @@ $(HANDOFF_DIR)/comp_slice.lef: $(HANDOFF_WORK)/database.sum flow/scripts/handoff
 $(HANDOFF_DIR)/comp_slice.v: $(HANDOFF_WORK)/database.sum flow/scripts/handoff_netlist.tcl
 	$(call handoff_session,flow/scripts/handoff_netlist.tcl,netlist,HANDOFF_OUTPUT=$@)
 
+$(HANDOFF_DIR)/comp_slice_lvs.v: $(HANDOFF_WORK)/database.sum flow/scripts/handoff_lvs_netlist.tcl
+	$(call handoff_session,flow/scripts/handoff_lvs_netlist.tcl,lvs_netlist,HANDOFF_OUTPUT=$@)
+
 $(HANDOFF_DIR)/comp_slice.spef: $(HANDOFF_WORK)/database.sum flow/scripts/handoff_spef.tcl
 	$(call handoff_session,flow/scripts/handoff_spef.tcl,spef,HANDOFF_OUTPUT=$@)
 
@@ -119,12 +123,15 @@ handoff-check:
 	@mkdir -p $(HANDOFF_LOGS)
 	@status=0; \
 	HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR) $(HANDOFF_RUN) scripts/check_handoff.tcl 2>&1 | tee $(HANDOFF_LOGS)/check_pins.log || status=1; \
+	klayout -b -r scripts/check_lvs_netlist.py -rd gds=$(HANDOFF_CHECK_DIR)/comp_slice.gds \
+		-rd netlist=$(HANDOFF_CHECK_DIR)/comp_slice_lvs.v 2>&1 | tee $(HANDOFF_LOGS)/check_lvs_netlist.log || status=1; \
 	for scene in $(HANDOFF_SCENES); do \
 		HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR) HANDOFF_CHECK_REFERENCE=$(HANDOFF_CHECK_REFERENCE) \
 		HANDOFF_MODE=$${scene%_*} HANDOFF_CORNER=$${scene#*_} \
 		$(HANDOFF_RUN) scripts/check_handoff_timing.tcl 2>&1 | tee $(HANDOFF_LOGS)/check_timing_$$scene.log || status=1; \
 	done; \
-	grep -h "^check_handoff\(_timing\)\?: \(PASS\|FAIL\)" $(HANDOFF_LOGS)/check_pins.log \
+	grep -h "^check_\(handoff\|handoff_timing\|lvs_netlist\): \(PASS\|FAIL\)" $(HANDOFF_LOGS)/check_pins.log \
+		$(HANDOFF_LOGS)/check_lvs_netlist.log \
 		$(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_LOGS)/check_timing_$(scene).log) || true; \
 	exit $$status
 
@@ -145,3 +152,16 @@ handoff-check-fault: $(HANDOFF_DIR)/comp_slice.v $(HANDOFF_DIR)/comp_slice.spef 
 	@grep -q "^FAIL: cmd_ready setup/hold slack" $(HANDOFF_FAULT)/check.log || \
 		{ echo "FAIL: handoff-check-fault: the timing check failed, but not on cmd_ready"; exit 1; }
 	@echo "handoff-check-fault: the timing check failed as expected: $$(grep -m1 '^FAIL: cmd_ready' $(HANDOFF_FAULT)/check.log)"
+
+# Show that the LVS netlist check fails on the netlist without decaps and on one decap short
+handoff-lvs-fault: $(HANDOFF_DIR)/comp_slice.gds $(HANDOFF_DIR)/comp_slice.v $(HANDOFF_DIR)/comp_slice_lvs.v
+	rm -rf $(HANDOFF_FAULT)/lvs
+	mkdir -p $(HANDOFF_FAULT)/lvs
+	awk '!dropped && /^ DECAPx10_ASAP7_75t_R / { skip = 1; dropped = 1 } !skip { print } skip && /;$$/ { skip = 0 } END { exit !dropped }' \
+		$(HANDOFF_DIR)/comp_slice_lvs.v > $(HANDOFF_FAULT)/lvs/one_decap_short.v
+	@for netlist in $(HANDOFF_DIR)/comp_slice.v $(HANDOFF_FAULT)/lvs/one_decap_short.v; do \
+		if klayout -b -r scripts/check_lvs_netlist.py -rd gds=$(HANDOFF_DIR)/comp_slice.gds -rd netlist=$$netlist \
+			> $(HANDOFF_FAULT)/lvs/check.log 2>&1; then \
+			cat $(HANDOFF_FAULT)/lvs/check.log; echo "FAIL: handoff-lvs-fault: the check passed $$netlist"; exit 1; fi; \
+		echo "handoff-lvs-fault: $$(basename $$netlist) failed as expected:"; grep "FAIL" $(HANDOFF_FAULT)/lvs/check.log | head -4; \
+	done
