@@ -32,7 +32,7 @@ Flow
    * - Detailed route
      -
      -
-     - 0 violations, 353,654 um, 585,536 vias
+     - 0 violations, 353,428 um, 571,640 vias
    * - ECO round 1 (extracted)
      - +0.6
      - +24.7 SS, +2.5 FF
@@ -41,6 +41,8 @@ Flow
      - +7.8
      - +24.7 SS, +8.1 FF
      - meets the targets, no repair
+
+The detailed-route figures are the router's last report in the drt stage's log, and the wire length and vias after the ECO in the before-and-after table are the ECO round's router report.
 
 The ECO stage was seen to fail once, on a copy of this run's routed database with the hold target set to an impossible 200 ps and one round. It repaired, rerouted, extracted again and stopped without writing ``eco.odb``:
 
@@ -161,7 +163,7 @@ Before and after
    * - SLVT share
      - 13.9%
      - 13.9%
-   * - Wire length, vias
+   * - Wire length, vias after the ECO
      - 352,620 um, 571,446
      - 353,354 um, 571,824
    * - Power on the workload

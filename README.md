@@ -27,7 +27,7 @@
 | Slice registers in their regions | all, through routing and ECO | 2,680 of 2,680 in the routed database | run 09, `make check-slices` |
 | Signal layers | M1 to M7 | no signal wire above M7; routing clean | run 09 (routing) |
 | Static IR drop | at most 3% per rail | 1.32% VDD, 1.44% VSS, at the clip bank `u_clip_p0` | run 09 (ir) |
-| DRC and LVS | no class of error beyond a stock block's | DRC finds none in the 56 windows drawn; LVS passes | run 09 (drc, lvs) |
+| DRC and LVS | no class of error beyond a stock block's | 23,718 markers in the 56 windows drawn, all in the 17 rule classes that stock blocks also break, none in another class; LVS passes | run 09 (drc, lvs) |
 | Power | reported | 66.1 mW on the workload, macros included | run 09 (power) |
 | Hand-off views | GDS, abstract, netlist, constraints | GDS, LEF, Liberty and SDC of both modes at SS and FF, netlist, SPEF, scan description and manifest written from run 09's database; pin check and the stand-alone timing check (within 0.001 ps of the block at every port) pass | `make handoff` on run 09 |
 
