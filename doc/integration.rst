@@ -102,7 +102,36 @@ Port budgets and hold
 
 The port budgets of the specification (section Timing budgets) give the share of each cycle that belongs to the top. Each share is measured from the mean clock arrival at the slice's registers. For every input, the path from the launching register in the binner, the rasterizer or writeback to the slice's pin, with its wire and buffers, must fit its share at SS. For every output, the path from the slice's pin to the capturing register must fit its share in the same way. The hand-off SDCs hold these budgets as numbers against ``clk`` at each corner.
 
-The block meets hold with a delay of 0 outside it, so the top adds no hold margin at these pins beyond its own clock skew. Inside the block, the ECO keeps at least 5 ps of hold slack at SS and FF, because flat timing at the top reads hold inside a block a few picoseconds worse than the block alone.
+The block's constraints count each budget from one register, the one whose clock arrival is nearest the mean, and OpenSTA takes that register's late arrival for setup and its early arrival for hold. The hand-off SDCs keep these numbers. The top balances its own registers to the mean arrival, which lies between the two, so each side of a port sees one of the gaps in the table.
+
+.. list-table:: Clock arrival at the reference register against the mean, run 09
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - SS (ps)
+     - FF (ps)
+   * - mean arrival at the registers
+     - 270.5
+     - 169.4
+   * - reference register, early and late arrival
+     - 250.4, 290.7
+     - 156.9, 182.0
+   * - mean less early arrival
+     - 20.1
+     - 12.5
+   * - late arrival less mean
+     - 20.2
+     - 12.6
+
+For outputs, both gaps are against the top:
+
+- Setup. The block delivers an output by the period less the budget after the late arrival, so the share left to the capturing path at the top is the budget less the second gap. At SS that is 319.8 ps of the 340 ps for ``tile_``, 359.8 ps of the 380 ps for ``pix_ready`` and 439.8 ps of the 460 ps for ``cmd_ready``.
+- Hold. The constraints let an output change as early as the reference's early arrival, which is the first gap before the mean. A register at the top clocked at the mean must therefore allow 20.1 ps at SS and 12.5 ps at FF on top of its own hold time and skew. The block's outputs actually change later than that. At FF the smallest hold slack of an output is 54.3 ps (``tile_data``), so no output changes earlier than 41.8 ps after the mean arrival, and at SS than 85.0 ps after it.
+
+For inputs, both gaps are in the top's favour. A launching register at the mean may take the budget plus the second gap to reach the pin, and an input may change as early as the first gap before the mean without breaking hold in the block. The block holds at least 7.4 ps of hold slack at every input at FF (``pix_valid``), so you add no hold margin at the inputs beyond your own skew.
+
+Inside the block, the ECO keeps at least 5 ps of hold slack at SS and FF, because flat timing at the top reads hold inside a block a few picoseconds worse than the block alone.
 
 No signal passes through the block from an input to an output without a register, so you can time each side of the block on its own.
 
