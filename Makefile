@@ -14,7 +14,7 @@ include flow/handoff.mk
 include tests/netlist/netlist.mk
 
 .PHONY: help cases unit unit-model unit-mul unit-lane signoff-function signoff-early ci
-.PHONY: signoff signoff-tool signoff-own check-insertion check-vt check-vt-fault
+.PHONY: signoff signoff-tool signoff-own check-insertion check-vt check-vt-fault ir-estimate
 
 help:
 	@echo "make ci              CI checks: unit tests, sign-off function checks, flow through global placement, early sign-off, floorplan check"
@@ -29,6 +29,7 @@ help:
 	@echo "make signoff         the flow to GDS, every sign-off check, then the own checks below"
 	@echo "make check-floorplan | check-slices | check-insertion | check-vt | scan-shift | reset-four-state"
 	@echo "make check-vt-fault | scan-shift-fault | reset-four-state-fault   each own check on its bad input"
+	@echo "make ir-estimate     static drop estimate with the macros at Liberty, assumed and sign-off power"
 
 # Test cases from the reference model
 cases:
@@ -91,6 +92,23 @@ signoff-own:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks: all passed"
+
+# Static drop estimate at each macro power, from the sign-off run's instance power
+# liberty: the macros' own Liberty power; assumed: the specification's macro power alone;
+# added: both, as sign-off's IR check takes them.
+IR_DB ?= $(FINAL_DB)
+IR_POWER ?= build/signoff/full/power/instances.tsv
+IR_DIR ?= build/ir
+IR_CASES := liberty assumed added
+
+ir-estimate:
+	@test -f $(IR_POWER) || { echo "ir: ERROR no power table $(IR_POWER); run make signoff-tool first" >&2; exit 1; }
+	@mkdir -p $(IR_DIR)
+	@for case in $(IR_CASES); do \
+		IR_DB=$(IR_DB) IR_POWER=$(IR_POWER) IR_MACROS=$$case IR_OUTPUT=$(IR_DIR) \
+		bash -o pipefail -c "openroad -exit -no_init -no_splash -threads 1 flow/scripts/ir_estimate.tcl 2>&1 | tee $(IR_DIR)/ir_$$case.log" || exit 1; \
+	done
+	@cat $(addprefix $(IR_DIR)/drop_,$(addsuffix .txt,$(IR_CASES)))
 
 # Continuous integration
 ci:
