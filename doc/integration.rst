@@ -49,22 +49,58 @@ Power
 
 The supply pins are the block's M9 straps: 11 of VDD and 11 of VSS, 1.6 um wide, vertical, at a pitch of 21.6 um for each supply. The first VSS strap starts 5.36 um from the block's west edge and the first VDD strap 7.36 um from it. Lay the top's M9 straps on these pins with the same pitch and offset, and never let a strap of one supply cross a pin of the other.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
+Each instance draws the supply current below on the workload, in the ``func`` mode at TT (0.7 V), from the power of the sign-off run (run 09). The macros' power comes from the platform's SRAM Liberty, which charges every clock edge the same energy whether the bank is accessed or not, so it is an estimate.
 
-   * - Figure
-     - Value
-   * - power of one instance on the workload, macros included (run 09)
-     - 66.1 mW
-   * - of which the six macros, from their Liberty (run 09)
-     - 34.5 mW
-   * - macro power that the drop analysis assumes, as the specification states
-     - 3.0 mW per color bank, 1.2 mW per clip bank
-   * - static IR drop inside the block, from its M9 pins (run 09)
-     - 1.32% on VDD (9.3 mV), 1.44% on VSS (10.1 mV)
-   * - share of the 3% limit left for the top's grid
-     - 1.56% (10.9 mV) on the worse rail
+.. list-table:: Power and supply current of one instance, run 09
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Part
+     - Power (mW)
+     - Current (mA)
+   * - standard cells, decaps and clock tree
+     - 31.6
+     - 45.1
+   * - each clip bank (``u_clip_p0``, ``u_clip_p1``)
+     - 3.33
+     - 4.75
+   * - each color bank (``u_color_c0_p0`` to ``u_color_c1_p1``)
+     - 3.35 to 3.38
+     - 4.78 to 4.83
+   * - the six macros together
+     - 20.1
+     - 28.7
+   * - the block, from Liberty
+     - 51.7
+     - 73.9
+   * - the block with the specification's macro power added, as the sign-off IR check takes it
+     - 66.1
+     - 94.4
+
+The specification's drop limit assumes 3.0 mW per color bank and 1.2 mW per clip bank. The sign-off command adds that power to each macro instance on top of its Liberty power, so its drop analysis counts 34.5 mW in the macros, more than either figure alone. The drop estimates at the other two macro powers come from ``make ir-estimate``, OpenROAD's solver on the final database with the same resistances, M9 pins and instance power as sign-off. Given sign-off's power it reproduces sign-off's drop to within 3 uV at every pin.
+
+.. list-table:: Static IR drop inside the block, from its M9 pins, run 09
+   :header-rows: 1
+   :widths: 40 14 23 23
+
+   * - Macro power in the analysis
+     - Block (mW)
+     - VDD
+     - VSS
+   * - Liberty plus the specification's (sign-off)
+     - 66.1
+     - 1.32% (9.3 mV)
+     - 1.44% (10.1 mV)
+   * - Liberty alone (estimate)
+     - 51.7
+     - 0.98% (6.9 mV)
+     - 1.07% (7.5 mV)
+   * - the specification's alone (estimate)
+     - 46.0
+     - 0.95% (6.7 mV)
+     - 0.95% (6.7 mV)
+
+The worst point is at the clip bank ``u_clip_p0`` in the first two rows, and at lane clock buffers in the last. The share of the 3% limit left for the top's grid is 1.56% (10.9 mV) on the worse rail, taken from the sign-off drop. It rests on more macro power than the Liberty gives, so it is conservative; with the Liberty power alone the block would leave 1.93%.
 
 The specification's 3% limit covers the drop from the chip's bumps to every cell, so the top's grid must keep its own drop to the block's M9 pins within what the block leaves.
 

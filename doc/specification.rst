@@ -920,7 +920,7 @@ A bank's M4 supply pins join the M5 straps above it, which meet the core's M6 st
 Sizing
 ------
 
-The block draws 66.1 mW at the sign-off power (runs 07 and 09), so each rail carries 94 mA at 0.7 V. The sizing gives the banks only the specification's 14.4 mW (3.0 mW per color bank, 1.2 mW per clip bank) and counts the other 51.7 mW, or 74 mA, as logic in the 18,190 um2 of core outside the banks: 4.1 uA/um2. That is an upper bound, because the sign-off's power check puts 34.5 mW of the 66.1 mW in the macros' own Liberty power. The limit is 3% of the supply (21 mV) for the block and the GPU top together, because the top's grid drop adds in series, so the block's own share is aimed at a third of it.
+The block draws 66.1 mW at the sign-off power (runs 07 and 09), so each rail carries 94 mA at 0.7 V. The sizing gives the banks only the specification's 14.4 mW (3.0 mW per color bank, 1.2 mW per clip bank) and counts the other 51.7 mW, or 74 mA, as logic in the 18,190 um2 of core outside the banks: 4.1 uA/um2. That is an upper bound. The sign-off power of 66.1 mW is the Liberty power on the workload (31.6 mW of cells and 20.1 mW of macros) plus the specification's 14.4 mW, which the sign-off command adds to each macro instance on top of its Liberty power, so the logic draws 31.6 mW. The limit is 3% of the supply (21 mV) for the block and the GPU top together, because the top's grid drop adds in series, so the block's own share is aimed at a third of it.
 
 The static drop of a strap fed at both ends, with current i per um along it, is i r L^2 / 8 at the middle, where r is its resistance per um and L the distance between its feed points. With the sheet resistances of the kit (M1 1.27, M2 0.83, M5 0.46, M6 0.38, M7 0.40 and M8 0.34 ohm per square):
 
