@@ -36,6 +36,9 @@ Views
    * - ``comp_slice_shift_ss.lib``, ``comp_slice_shift_ff.lib``
      - timing model of the ``shift`` mode at SS and FF
      - ``write_timing_model``, one corner for each session
+   * - ``comp_slice_func_ss_early.lib`` and the three others
+     - the same models with the earliest clock-to-output of every output, for hold
+     - flow/scripts/handoff_liberty.tcl, from the session of its model
    * - ``comp_slice_func_ss.sdc``, ``comp_slice_func_ff.sdc``, ``comp_slice_shift_ss.sdc``, ``comp_slice_shift_ff.sdc``
      - constraints of each mode with the port delays resolved at each corner
      - flow/scripts/handoff_sdc.tcl
@@ -84,28 +87,64 @@ Timing models
      - FF, 0.77 V, 0 C
      - free
 
+Each mode and corner has two models. The one named in the table is the latest model, which you read for setup. Beside it, ``comp_slice_MODE_CORNER_early.lib`` (library ``comp_slice_MODE_CORNER_early``) is the earliest model, which you read for hold, in OpenSTA with ``read_liberty -max`` for the first and ``read_liberty -min`` for the second. The two differ only in the clock-to-output arcs.
+
 Each model is written in an OpenROAD session of its own, in which only that corner's libraries are loaded. With both corners loaded, the fast model would carry the slow corner's clock-to-output delays and hide hold misses at the top. The session reads the database, the hand-off SPEF and the mode's constraints, and propagates the clock through the built tree.
 
-The constraints for the models are written without their ``set_driving_cell`` lines (build/handoff_work/comp_slice_MODE_views_CORNER.sdc). ``write_timing_model`` would otherwise count the driver of ``clk`` into every arc (about 25 ps) and the drivers of the inputs into their setup and hold times, while the top times its own drivers. In the ``shift`` models ``scan_en`` is free, as the shift constraints leave it, so they carry its arcs to every scan flop and clock gate, which the top must time. In the ``func`` models ``scan_en`` is held at 0 and has no arc. Note that the setup time of ``scan_en`` is long, because its buffer tree reaches all 6,957 scan flops and the four clock gates (up to 2,386 ps at SS and 1,783 ps at FF in run 07). It fits the 10 ns shift period, but the top must switch ``scan_en`` early enough before the first shift or capture edge.
+The constraints for the models are written without their ``set_driving_cell`` and ``set_load`` lines (build/handoff_work/comp_slice_MODE_views_CORNER.sdc). ``write_timing_model`` would otherwise count the driver of ``clk`` into every arc (about 25 ps) and the drivers of the inputs into their setup and hold times, while the top times its own drivers. It also builds each output's table over the load on top of the load that the constraints set, so the 10 fF of the constraints would count twice. Run 09's models were written with it, and their output arcs were 21.5 to 28.1 ps late at SS and 11.3 to 12.8 ps at FF. In the ``shift`` models ``scan_en`` is free, as the shift constraints leave it, so they carry its arcs to every scan flop and clock gate, which the top must time. In the ``func`` models ``scan_en`` is held at 0 and has no arc. Note that the setup time of ``scan_en`` is long, because its buffer tree reaches all 6,957 scan flops and the four clock gates (up to 2,386 ps at SS and 1,783 ps at FF in run 07). It fits the 10 ns shift period, but the top must switch ``scan_en`` early enough before the first shift or capture edge.
 
 Each model holds:
 
 - setup and hold of every input that reaches a register, against the rising edge of ``clk``,
-- clock-to-output delay and transition of every output, as tables over the load,
+- clock-to-output delay and transition of every output, as tables over the load, from the output's latest path in the latest model and from its earliest path in the earliest model,
 - the capacitance of every input pin,
 - ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``, the earliest and the latest arrival from the ``clk`` pin at a register clock pin of the final tree at that corner, which you use to balance the top's tree,
 - ``VDD`` and ``VSS`` as power and ground pins.
 
 ``write_timing_model`` gives the clock tree paths itself, so they are not added afterwards. They count from an ideal edge at the ``clk`` pin, without the driver of ``clk`` and without derates. The Liberty step measures the same earliest and latest arrival on the tree and stops if either differs from the model by more than 0.5 ps. It was seen to stop on a model whose ``max_clock_tree_path`` had been raised by 1 ps.
 
+``write_timing_model`` gives each output one arc, from its latest path, so a top that read only that model would take it for hold as well. In run 09 at SS, ``tile_valid`` rose 421.0 ps after ``clk`` on its earliest path and 533.0 ps on its latest (without derates and external load), and the model gave the later figure for both. The Liberty step therefore measures the earliest and latest arrival of each edge at every output and writes the earliest model, whose output arcs are the latest model's less that gap. Both paths end in the output's own buffer, so the gap does not depend on the load. The earliest model is a file of its own, because OpenSTA used only one of two arcs between the same pins of one cell. The step also records both arrivals (build/handoff_work/model_arrivals_MODE_CORNER.txt) for the model check below.
+
 Setup and hold are single values, not tables over the input transition, because ``write_timing_model`` writes no such tables. They are taken with a transition of 0 ps at the pin, because the model's constraints set no driver and no input transition. A real transition makes the setup time longer and the hold time shorter. In run 07 at SS, a 40 ps transition at ``cmd_valid`` moved its setup from -94.0 ps to -79.6 ps and its hold from 125.7 ps to 111.3 ps. You therefore add the effect of your transition to the setup of your paths into the block, or keep the transition at its pins small.
 
 What the models leave out:
 
 - Paths inside the block. They are closed by the block's own sign-off.
-- Derates. A model written with and without the derate lines of the constraints has the same arcs. The top's own derates apply to the block's arcs as to any other cell.
+- Derates. ``write_timing_model`` ignores the derates of the constraints, so every arc is the block's timing without its 5% OCV. A clock-to-output arc is the block's whole delay from the ``clk`` pin, and the block's own derates scale it by exactly 1.05 (no output path passes an SRAM), so your ``-cell_delay`` derate on the arc covers it if it is 5% or more. A cell-delay derate does not reach the setup and hold arcs, and the table below gives what they leave out. You add it as margin on your paths into the block, or as a ``-cell_check`` derate on the model.
 - Slew and capacitance limits on the pins. The top must keep the transition at the block's inputs within the platform's limits by its own constraints.
 - Power, leakage and noise.
+
+.. list-table:: OCV that the setup and hold arcs leave out, largest of each group in ps, ``func`` mode, run 09 (``make handoff-derates``)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Inputs
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - ``cmd_``
+     - 18.8
+     - 19.2
+     - 11.3
+     - 11.6
+   * - ``pix_``
+     - 22.2
+     - 20.5
+     - 12.8
+     - 12.4
+   * - ``tile_ready``
+     - 30.1
+     - 20.1
+     - 18.8
+     - 13.0
+   * - ``rst_n``, ``scan_in``
+     - 19.8
+     - 20.4
+     - 12.3
+     - 12.7
+
+The ``shift`` models leave out the same, except on ``scan_en``, whose setup arc leaves out 150.7 ps at SS and 109.7 ps at FF. The clock-to-output arcs of both models lie within 0.8 ps of the block's timing without derates, and the block's derates move them by up to 27.3 ps (latest) and 22.2 ps (earliest) at SS and 17.1 ps and 13.7 ps at FF.
 
 Note that the SRAMs (``fakeram_256x128``, ``fakeram7_256x32``) have a Liberty view at one typical corner only, which the block uses at SS and at FF with the 10% derate of its constraints. Every SRAM path inside the block, and with it the block's timing closure that these models rest on, is therefore an estimate. No port arc passes through an SRAM, because every port is registered.
 
@@ -182,6 +221,14 @@ The pin check (scripts/check_handoff.tcl) fails unless:
 - each model has ``VDD`` and ``VSS`` as supply pins, is characterized at its corner's voltage and gives the clock tree paths on ``clk``,
 - each model gives setup and hold on every ``scan_in`` and a clock-to-output arc on every ``scan_out``, the ``shift`` models setup and hold on ``scan_en``, and the ``func`` models no arc on ``scan_en``,
 - the scan description is generated by its script and lists 24 chains.
+
+The model check (scripts/check_handoff_models.tcl) runs once for each mode and corner. It wraps the block in a top with the same ports, reads the latest model with ``read_liberty -max`` and the earliest with ``read_liberty -min``, creates a propagated clock at ``clk`` and reads the earliest and latest arrival of each edge at every output. It fails unless each is within 1 ps of the arrival that the Liberty step recorded on the block without derates and without external load. The clock must be propagated, because with an ideal clock OpenSTA takes the model's clock tree path off the output arcs. ``make handoff-models-fault`` shows it failing on a pair whose earliest model is a copy of the latest one, on run 09's database:
+
+.. code-block:: text
+
+   FAIL: scan_out[11] rise min: model 410.970 ps, block 392.138 ps
+   FAIL: scan_out[11] fall min: model 408.653 ps, block 390.606 ps
+   check_handoff_models: FAIL, 346 arrivals of comp_slice_func_ss.lib and its earliest model more than 1.0 ps from the block
 
 The LVS netlist check (scripts/check_lvs_netlist.py, run in KLayout) reads the GDS and counts the instances of its top cell by cell. A cell holds devices when its layout has a gate (7/0) over active (11/0), and a cell with no shape at all is a macro's reference. The check fails unless the LVS netlist has exactly as many instances of each cell as the GDS has of each device-holding or macro cell, none of the others, the ports ``VDD`` and ``VSS``, and both supply pins of every instance on them. It does not compare connectivity, which the block's own sign-off LVS does.
 

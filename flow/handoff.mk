@@ -21,8 +21,9 @@ handoff_mode = $(firstword $(subst _, ,$(1)))
 handoff_corner = $(lastword $(subst _, ,$(1)))
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/comp_slice,.gds .lef .v _lvs.v .spef _scan.txt) \
-	$(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_DIR)/comp_slice_$(scene).lib $(HANDOFF_DIR)/comp_slice_$(scene).sdc)
-HANDOFF_REFERENCES = $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_WORK)/timing_$(scene).txt)
+	$(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_DIR)/comp_slice_$(scene).lib $(HANDOFF_DIR)/comp_slice_$(scene)_early.lib \
+		$(HANDOFF_DIR)/comp_slice_$(scene).sdc)
+HANDOFF_REFERENCES = $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_WORK)/timing_$(scene).txt $(HANDOFF_WORK)/model_arrivals_$(scene).txt)
 HANDOFF_MANIFEST = $(HANDOFF_DIR)/comp_slice_manifest.txt
 
 # Run one hand-off session: script, log name, environment
@@ -35,10 +36,10 @@ define handoff_session
 endef
 
 .PHONY: handoff handoff-gds handoff-lef handoff-netlist handoff-lvs-netlist handoff-spef handoff-lib handoff-sdc handoff-scan \
-	handoff-check handoff-check-fault handoff-lvs-fault handoff-always
+	handoff-check handoff-check-fault handoff-lvs-fault handoff-models-fault handoff-derates handoff-always
 
 # Run the sessions one at a time, so that the hand-off takes four threads at most
-.NOTPARALLEL: handoff handoff-lib handoff-sdc handoff-check
+.NOTPARALLEL: handoff handoff-lib handoff-sdc handoff-check handoff-derates
 
 # Build the views, check them, then list them in the manifest
 handoff: $(HANDOFF_VIEWS)
@@ -60,7 +61,7 @@ handoff-lef: $(HANDOFF_DIR)/comp_slice.lef
 handoff-netlist: $(HANDOFF_DIR)/comp_slice.v
 handoff-lvs-netlist: $(HANDOFF_DIR)/comp_slice_lvs.v
 handoff-spef: $(HANDOFF_DIR)/comp_slice.spef
-handoff-lib: $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_DIR)/comp_slice_$(scene).lib)
+handoff-lib: $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_DIR)/comp_slice_$(scene).lib $(HANDOFF_DIR)/comp_slice_$(scene)_early.lib)
 handoff-sdc: $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_DIR)/comp_slice_$(scene).sdc)
 handoff-scan: $(HANDOFF_DIR)/comp_slice_scan.txt
 
@@ -102,11 +103,16 @@ $(HANDOFF_DIR)/comp_slice.spef: $(HANDOFF_WORK)/database.sum flow/scripts/handof
 $(HANDOFF_DIR)/comp_slice_scan.txt: $(HANDOFF_WORK)/database.sum scripts/scan_description.tcl flow/settings.tcl
 	$(call handoff_session,scripts/scan_description.tcl,scan,SCAN_DB=$(HANDOFF_DB) SCAN_OUTPUT=$@)
 
-# Write one timing model for each mode and corner
+# Write the latest and the earliest timing model for each mode and corner
+# The step writes the earliest model and the block's clock-to-output beside the latest model.
 $(HANDOFF_DIR)/comp_slice_%.lib: $(HANDOFF_WORK)/database.sum $(HANDOFF_TIMING_INPUTS) \
 		flow/scripts/handoff_liberty.tcl $(HANDOFF_CORNER_TCL) $(HANDOFF_CONSTRAINTS)
+	@rm -f $(HANDOFF_DIR)/comp_slice_$*_early.lib $(HANDOFF_WORK)/model_arrivals_$*.txt
 	$(call handoff_session,flow/scripts/handoff_liberty.tcl,liberty_$*,HANDOFF_MODE=$(call handoff_mode,$*) \
 		HANDOFF_CORNER=$(call handoff_corner,$*) HANDOFF_OUTPUT=$@)
+
+$(HANDOFF_DIR)/comp_slice_%_early.lib: $(HANDOFF_DIR)/comp_slice_%.lib
+	@test -f $@ || { echo "handoff: ERROR the model step of $* wrote no $@" >&2; exit 1; }
 
 # Resolve each mode's constraints at each corner, and record the block timing they must give
 $(HANDOFF_DIR)/comp_slice_%.sdc $(HANDOFF_WORK)/timing_%.txt: $(HANDOFF_WORK)/database.sum $(HANDOFF_TIMING_INPUTS) \
@@ -129,10 +135,13 @@ handoff-check:
 		HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR) HANDOFF_CHECK_REFERENCE=$(HANDOFF_CHECK_REFERENCE) \
 		HANDOFF_MODE=$${scene%_*} HANDOFF_CORNER=$${scene#*_} \
 		$(HANDOFF_RUN) scripts/check_handoff_timing.tcl 2>&1 | tee $(HANDOFF_LOGS)/check_timing_$$scene.log || status=1; \
+		HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR) HANDOFF_CHECK_REFERENCE=$(HANDOFF_CHECK_REFERENCE) \
+		HANDOFF_MODE=$${scene%_*} HANDOFF_CORNER=$${scene#*_} \
+		$(HANDOFF_RUN) scripts/check_handoff_models.tcl 2>&1 | tee $(HANDOFF_LOGS)/check_models_$$scene.log || status=1; \
 	done; \
-	grep -h "^check_\(handoff\|handoff_timing\|lvs_netlist\): \(PASS\|FAIL\)" $(HANDOFF_LOGS)/check_pins.log \
+	grep -h "^check_\(handoff\|handoff_timing\|handoff_models\|lvs_netlist\): \(PASS\|FAIL\)" $(HANDOFF_LOGS)/check_pins.log \
 		$(HANDOFF_LOGS)/check_lvs_netlist.log \
-		$(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_LOGS)/check_timing_$(scene).log) || true; \
+		$(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_LOGS)/check_timing_$(scene).log $(HANDOFF_LOGS)/check_models_$(scene).log) || true; \
 	exit $$status
 
 # Show that the timing check fails on a hand-off SDC with one port delay moved by 5 ps
@@ -165,3 +174,25 @@ handoff-lvs-fault: $(HANDOFF_DIR)/comp_slice.gds $(HANDOFF_DIR)/comp_slice.v $(H
 			cat $(HANDOFF_FAULT)/lvs/check.log; echo "FAIL: handoff-lvs-fault: the check passed $$netlist"; exit 1; fi; \
 		echo "handoff-lvs-fault: $$(basename $$netlist) failed as expected:"; grep "FAIL" $(HANDOFF_FAULT)/lvs/check.log | head -4; \
 	done
+
+# Show that the model check fails on a pair whose earliest model is the latest one
+handoff-models-fault: $(HANDOFF_DIR)/comp_slice.v $(HANDOFF_DIR)/comp_slice.lef $(HANDOFF_DIR)/comp_slice_func_ss.lib
+	rm -rf $(HANDOFF_FAULT)/models
+	mkdir -p $(HANDOFF_FAULT)/models
+	ln -s $(abspath $(HANDOFF_DIR)/comp_slice.v) $(abspath $(HANDOFF_DIR)/comp_slice.lef) \
+		$(abspath $(HANDOFF_DIR)/comp_slice_func_ss.lib) $(HANDOFF_FAULT)/models/
+	cp $(HANDOFF_DIR)/comp_slice_func_ss.lib $(HANDOFF_FAULT)/models/comp_slice_func_ss_early.lib
+	@if HANDOFF_CHECK_DIR=$(HANDOFF_FAULT)/models HANDOFF_CHECK_REFERENCE=$(HANDOFF_CHECK_REFERENCE) HANDOFF_MODE=func HANDOFF_CORNER=ss \
+		$(HANDOFF_RUN) scripts/check_handoff_models.tcl > $(HANDOFF_FAULT)/models/check.log 2>&1; then \
+		cat $(HANDOFF_FAULT)/models/check.log; echo "FAIL: handoff-models-fault: the model check passed without earliest arcs"; exit 1; fi
+	@echo "handoff-models-fault: the model check failed as expected:"; grep "FAIL" $(HANDOFF_FAULT)/models/check.log | tail -3
+
+# Compare each timing model with the block's own derated timing
+HANDOFF_DERATES = $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_WORK)/derates_$(scene).txt)
+
+handoff-derates: $(HANDOFF_DERATES)
+
+$(HANDOFF_WORK)/derates_%.txt: $(HANDOFF_WORK)/database.sum $(HANDOFF_TIMING_INPUTS) $(HANDOFF_DIR)/comp_slice_%.lib \
+		flow/scripts/handoff_derates.tcl $(HANDOFF_CORNER_TCL) $(HANDOFF_CONSTRAINTS)
+	$(call handoff_session,flow/scripts/handoff_derates.tcl,derates_$*,HANDOFF_MODE=$(call handoff_mode,$*) \
+		HANDOFF_CORNER=$(call handoff_corner,$*) HANDOFF_MODEL=$(HANDOFF_DIR)/comp_slice_$*.lib HANDOFF_OUTPUT=$@)

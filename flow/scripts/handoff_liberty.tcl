@@ -5,33 +5,36 @@ set work $::env(HANDOFF_WORK)
 set output $::env(HANDOFF_OUTPUT)
 set mode $::env(HANDOFF_MODE)
 
-# Write the mode's constraints without driving cells
+# Write the mode's constraints without driving cells and output loads
 # write_timing_model would count the clock port's driver into every arc, and an input's driver
-# into its setup and hold. The top times its own drivers.
+# into its setup and hold. It also builds each output's table over the load on top of the
+# port's set_load, so that load would count twice. The top times its own drivers and loads.
 set source constraints/comp_slice_$mode.sdc
 set views_sdc $work/comp_slice_${mode}_views_$corner.sdc
 set stream [open $source]
 set lines [split [read $stream] \n]
 close $stream
 set kept {}
-set dropped 0
+set dropped {set_driving_cell 0 set_load 0}
 foreach line $lines {
-    if {[regexp {^\s*set_driving_cell\s} $line]} {
+    if {[regexp {^\s*(set_driving_cell|set_load)\s} $line -> command]} {
         if {[string index [string trimright $line] end] eq "\\"} {
-            error "$source continues a set_driving_cell over several lines"
+            error "$source continues a $command over several lines"
         }
-        incr dropped
+        dict incr dropped $command
         continue
     }
     lappend kept $line
 }
-if {!$dropped} {
-    error "$source holds no set_driving_cell, so the drivers can't be taken out"
+dict for {command count} $dropped {
+    if {!$count} {
+        error "$source holds no $command, so it can't be taken out"
+    }
 }
 set stream [open $views_sdc w]
 puts -nonewline $stream [join $kept \n]
 close $stream
-puts "handoff: $views_sdc holds $source without its $dropped set_driving_cell lines"
+puts "handoff: $views_sdc holds $source without its [dict get $dropped set_driving_cell] set_driving_cell and [dict get $dropped set_load] set_load lines"
 
 read_mode_constraints $views_sdc
 
@@ -57,6 +60,115 @@ foreach {name type} {VDD primary_power VSS primary_ground} {
     set supply "    pg_pin(\"$name\") \{\n      voltage_name : $name;\n      pg_type : $type;\n    \}\n"
     set text [string map [list $plain $supply] $text]
 }
+# Measure the earliest and latest clock-to-output of every output
+# write_timing_model gives each output one arc, from its latest path, and the top would time
+# hold with it too. Both are taken without derates, as the model's arcs are.
+unset_timing_derate
+sta::worst_slack_cmd max
+set arrivals {}
+foreach port [all_outputs] {
+    set name [get_full_name $port]
+    set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+    foreach edge {rise fall} {
+        foreach side {min max} {
+            set found {}
+            set paths [$vertex path_iterator $edge $side]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {[regexp { clk \^ } [$path tag]]} {
+                    lappend found [sta::time_sta_ui [$path arrival]]
+                }
+            }
+            $paths finish
+            if {[llength $found]} {
+                dict set arrivals $name $edge $side [tcl::mathfunc::$side {*}$found]
+            }
+        }
+    }
+}
+
+# Write an earliest model beside the latest one
+# OpenSTA keeps one arc of a pin pair, so the earliest arcs go into a model of their own, which
+# the top reads as its hold library. Its output delays are the latest arc's less the gap between
+# the latest and the earliest path at the pin, for each edge, because both paths end in the same
+# output buffer. Transitions and every other arc are kept.
+set written {}
+set pin ""
+set group {}
+set shifted_outputs 0
+foreach line [split $text \n] {
+    if {![llength $group]} {
+        regexp {^    pin\("([^"]+)"\) \{$} $line -> pin
+        if {$line eq "      timing() \{"} {
+            set group [list $line]
+        } else {
+            lappend written $line
+        }
+        continue
+    }
+    lappend group $line
+    if {$line ne "      \}"} {
+        continue
+    }
+    set body [join $group \n]
+    if {[regexp {timing_type : rising_edge;} $body]} {
+        if {![regexp {related_pin : "clk";} $body]} {
+            error "$model gives $pin an output arc from another pin than clk"
+        }
+        foreach edge {rise fall} {
+            foreach side {min max} {
+                if {![dict exists $arrivals $pin $edge $side]} {
+                    error "$model gives $pin an arc, but the block has no $side $edge arrival there from clk"
+                }
+            }
+            set gap($edge) [expr {[dict get $arrivals $pin $edge max] - [dict get $arrivals $pin $edge min]}]
+        }
+        set table ""
+        set copied {}
+        foreach copy $group {
+            regexp {^\s+(cell_rise|cell_fall|rise_transition|fall_transition)\(} $copy -> table
+            if {$table in {cell_rise cell_fall} && [regexp {^(\s+values\(")([^"]+)("\);)$} $copy -> head values tail]} {
+                set edge [string range $table 5 end]
+                set shifted [lmap value [split $values ,] {format %.5f [expr {[string trim $value] - $gap($edge)}]}]
+                set copy "$head[join $shifted ,]$tail"
+            }
+            lappend copied $copy
+        }
+        set group $copied
+        incr shifted_outputs
+    }
+    lappend written {*}$group
+    set group {}
+}
+if {[llength $group]} {
+    error "$model ends inside a timing group of $pin"
+}
+if {!$shifted_outputs} {
+    error "$model has no output arc"
+}
+set early_text [join $written \n]
+set heading "library ($library) \{"
+if {[string first $heading $early_text] != 0} {
+    error "$model does not begin with '$heading'"
+}
+set early_text "library (${library}_early) \{[string range $early_text [string length $heading] end]"
+set early_output [file rootname $output]_early.lib
+set stream [open $early_output w]
+puts -nonewline $stream $early_text
+close $stream
+puts "handoff: wrote $early_output with the earliest clock-to-output of $shifted_outputs outputs"
+
+# Record the arrivals that the model must give
+set reference $work/model_arrivals_${mode}_$corner.txt
+set stream [open $reference w]
+puts $stream "# Clock-to-output of comp_slice at $tag in $mode without derates or external load, ps: port edge earliest latest"
+dict for {name edges} $arrivals {
+    dict for {edge sides} $edges {
+        puts $stream [format "%s %s %.3f %.3f" $name $edge [dict get $sides min] [dict get $sides max]]
+    }
+}
+close $stream
+
 set stream [open $output w]
 puts -nonewline $stream $text
 close $stream
