@@ -184,37 +184,37 @@ Bench runs are named by their plusargs (``+case=review``), and the reset runs ar
      - Detailed routing and the ECO wrote their database whatever violations the route left, and the routing stage counted the database's markers, which include stale ones, under a comment that said it stops. A route with shorts would have gone on to the GDS and the views, while sign-off's DRC draws 56 of 276 windows.
      - serious
      - Both stages count the violations in the router's own report of that route, and stop without writing their database when one is left, when the report is missing or when a line of it is not understood.
-     - ``make route-check-fault`` (CI step): both stages stop on a router report with four violations, on an unparsed line and on a missing report
+     - ``make route-check-fault`` (CI step): both stages stop on a router report with four violations, on an unparsed line and on a missing report; run 10's stages read 0 violations from the router's reports
    * - H-06
      - The hand-off netlist left out the decaps, which hold devices in the GDS, and had no supply ports, so the top could run no LVS.
      - serious
      - ``comp_slice_lvs.v``: supply ports, every supply pin, the decaps and the macros as black boxes, with fill and taps left out because they hold no device.
-     - scripts/check_lvs_netlist.py in ``make handoff`` (instances by cell against the GDS cells with a gate over active); ``make handoff-lvs-fault``
+     - scripts/check_lvs_netlist.py in ``make handoff`` (instances by cell against the GDS cells with a gate over active), run 10: 102,393 instances; ``make handoff-lvs-fault``
    * - H-07
      - The integration notes said that the top needs no hold margin at the outputs beyond its own skew, while the hand-off SDCs let an output change at the reference register's early arrival, up to 20.1 ps before the mean arrival that the top balances to, and take the gap on the late side from writeback's setup share.
      - minor
      - Both gaps at SS and FF, for inputs and outputs, and what they take from each budget, in the integration notes.
-     - doc/integration.rst (Port budgets and hold), from the hand-off SDC step's arrivals
+     - doc/integration.rst (Port budgets and hold), from the hand-off SDC step's arrivals in run 10
    * - H-08
      - The share of the drop limit left to the top was given without saying what macro power it rests on, and the specification put 34.5 mW in the macros' Liberty power, while the sign-off command adds the specification's 14.4 mW to the Liberty's 20.1 mW.
      - minor
      - The integration notes give the supply current of each instance and part, the sign-off drop with the power it counts, and the drop estimated at Liberty power alone and at the specification's alone.
-     - ``make ir-estimate``, which reproduces the sign-off drop within 3 uV at every pin when given the same power
+     - ``make ir-estimate`` on run 10, which reproduces the sign-off drop within 3 uV at every pin when given the same power
    * - H-09
      - The hand-off guide said that the top's derates apply to the models' arcs as to any other cell, but a cell-delay derate does not reach the setup and hold arcs, which leave out the block's own OCV.
      - minor
      - The guide gives what the check arcs leave out for each port group at SS and FF (up to 30.1 ps of setup and 20.5 ps of hold at SS in ``func``), and how the output arcs scale.
-     - ``make handoff-derates``, whose script also holds every check arc within 0.5 ps of the block without derates
+     - ``make handoff-derates`` on run 10, whose script also holds every check arc within 0.5 ps of the block without derates
    * - H-10
      - The output arcs of the timing models counted the constraints' 10 fF load twice, 21.5 to 28.1 ps late at SS.
      - serious
      - The models are written from constraints without ``set_load``.
-     - scripts/check_handoff_models.tcl in ``make handoff`` (largest difference 0.001 ps)
+     - scripts/check_handoff_models.tcl in ``make handoff`` (run 10: largest difference 0.001 ps)
    * - H-11
      - Each output had one arc, from its latest path, which the top would also take for hold: ``tile_valid`` could change 112 ps earlier at SS than the model said.
      - serious
      - An earliest model for each mode and corner, read by the top as its hold library.
-     - scripts/check_handoff_models.tcl in ``make handoff``; ``make handoff-models-fault``
+     - scripts/check_handoff_models.tcl in ``make handoff``, run 10; ``make handoff-models-fault``
    * - H-12
      - Run 09's record gave two different wire lengths and via counts for the route, and the README said that DRC found nothing in the windows drawn, while it found 23,718 markers of the stock rule classes.
      - minor

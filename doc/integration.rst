@@ -2,7 +2,7 @@
 Compositor slice integration
 =============================
 
-``comp_slice`` is delivered as one hard block, which the GPU top places four times, once for each slice. Each instance takes commands from the binner and pixels from its rasterizer on the west edge and sends finished tiles to writeback on the east edge. Every instance runs on the core clock and has its own reset input. The block is built with ``LANES`` = 2, which sets its size but not its ports. The ports and their rules are given in the interface description, and the sizes, limits and budgets in the specification. Figures below name the run that measured them. Run 09 is the clean run of the closure (runs/09-closure-sign-off.rst).
+``comp_slice`` is delivered as one hard block, which the GPU top places four times, once for each slice. Each instance takes commands from the binner and pixels from its rasterizer on the west edge and sends finished tiles to writeback on the east edge. Every instance runs on the core clock and has its own reset input. The block is built with ``LANES`` = 2, which sets its size but not its ports. The ports and their rules are given in the interface description, and the sizes, limits and budgets in the specification. Figures below name the run that measured them. Run 10 is the run of release 1.0 (runs/10-release.rst), which repeated every figure of run 10, the closure run.
 
 
 Hand-off views
@@ -21,9 +21,13 @@ Hand-off views
    * - ``comp_slice.lef``
      - abstract with the outline, signal pins on M4, supply pins on M9 and blockages on M1 to M8
    * - ``comp_slice_func_ss.lib``, ``comp_slice_func_ff.lib``, ``comp_slice_shift_ss.lib``, ``comp_slice_shift_ff.lib``
-     - timing models of each mode at SS and FF, each written with one corner loaded
+     - latest timing models of each mode at SS and FF, for setup, each written with one corner loaded
+   * - ``comp_slice_func_ss_early.lib`` and the three others
+     - earliest timing models, the same but with each output's earliest clock-to-output, for hold
    * - ``comp_slice.v``
      - final netlist, with scan and the clock tree
+   * - ``comp_slice_lvs.v``
+     - netlist for LVS, with ``VDD`` and ``VSS`` ports, the decaps and the SRAMs as black boxes
    * - ``comp_slice.spef``
      - extracted parasitics, one file for SS and FF, because the platform has one set of extraction rules
    * - ``comp_slice_func_ss.sdc`` and the three others
@@ -33,7 +37,7 @@ Hand-off views
    * - ``comp_slice_manifest.txt``
      - size and SHA-256 of every view
 
-Each view leaves something out. The abstract has no antenna values, so the top cannot judge antennas on nets that cross the block's edge from it. The timing models give setup and hold as single values for a 0 ps transition at the pin. The SRAM models of the ASAP7 platform have a typical view only, which the block derates by 10% at every corner, so figures that include a macro path are estimates.
+Each view leaves something out. The abstract has no antenna values, so the top cannot judge antennas on nets that cross the block's edge from it. The timing models give setup and hold as single values for a 0 ps transition at the pin, and their setup and hold arcs leave out the block's own OCV (up to 30.1 ps of setup and 20.5 ps of hold at SS, as the hand-off guide gives by port group). Read the latest model for setup and the earliest for hold (``read_liberty -max`` and ``-min`` in OpenSTA), because the latest model's output arcs come from the latest paths, up to 112 ps after the earliest at SS. The SRAM models of the ASAP7 platform have a typical view only, which the block derates by 10% at every corner, so figures that include a macro path are estimates.
 
 
 Placing the block
@@ -49,9 +53,9 @@ Power
 
 The supply pins are the block's M9 straps: 11 of VDD and 11 of VSS, 1.6 um wide, vertical, at a pitch of 21.6 um for each supply. The first VSS strap starts 5.36 um from the block's west edge and the first VDD strap 7.36 um from it. Lay the top's M9 straps on these pins with the same pitch and offset, and never let a strap of one supply cross a pin of the other.
 
-Each instance draws the supply current below on the workload, in the ``func`` mode at TT (0.7 V), from the power of the sign-off run (run 09). The macros' power comes from the platform's SRAM Liberty, which charges every clock edge the same energy whether the bank is accessed or not, so it is an estimate.
+Each instance draws the supply current below on the workload, in the ``func`` mode at TT (0.7 V), from the power of the sign-off run (run 10). The macros' power comes from the platform's SRAM Liberty, which charges every clock edge the same energy whether the bank is accessed or not, so it is an estimate.
 
-.. list-table:: Power and supply current of one instance, run 09
+.. list-table:: Power and supply current of one instance, run 10
    :header-rows: 1
    :widths: 52 24 24
 
@@ -79,7 +83,7 @@ Each instance draws the supply current below on the workload, in the ``func`` mo
 
 The specification's drop limit assumes 3.0 mW per color bank and 1.2 mW per clip bank. The sign-off command adds that power to each macro instance on top of its Liberty power, so its drop analysis counts 34.5 mW in the macros, more than either figure alone. The drop estimates at the other two macro powers come from ``make ir-estimate``, OpenROAD's solver on the final database with the same resistances, M9 pins and instance power as sign-off. Given sign-off's power it reproduces sign-off's drop to within 3 uV at every pin.
 
-.. list-table:: Static IR drop inside the block, from its M9 pins, run 09
+.. list-table:: Static IR drop inside the block, from its M9 pins, run 10
    :header-rows: 1
    :widths: 40 14 23 23
 
@@ -108,7 +112,7 @@ The specification's 3% limit covers the drop from the chip's bumps to every cell
 Clock
 =====
 
-``clk`` enters on the west edge above the lane pins, 87.1 um from the south edge. Drive it with a buffer of at least the strength of ``BUFx4_ASAP7_75t_L``, which is what the block's constraints assume. The insertion delay from the pin to the sinks, which the rasterizer's and writeback's trees must be balanced to, is given here from the final database of run 09.
+``clk`` enters on the west edge above the lane pins, 87.1 um from the south edge. Drive it with a buffer of at least the strength of ``BUFx4_ASAP7_75t_L``, which is what the block's constraints assume. The insertion delay from the pin to the sinks, which the rasterizer's and writeback's trees must be balanced to, is given here from the final database of run 10.
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +134,7 @@ Clock
      - 270.5
      - 169.4
 
-The table is read with the sign-off constraints: 5% derate, and ``clk`` driven by ``BUFx4_ASAP7_75t_L``. The timing models give the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` without derate and without the driver, 212.1 to 274.4 ps at SS and 138.2 to 188.8 ps at FF in run 09, because the top applies its own derate and drives ``clk`` itself.
+The table is read with the sign-off constraints: 5% derate, and ``clk`` driven by ``BUFx4_ASAP7_75t_L``. The timing models give the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` without derate and without the driver, 212.1 to 274.4 ps at SS and 138.2 to 188.8 ps at FF in run 10, because the top applies its own derate and drives ``clk`` itself.
 
 
 Port budgets and hold
@@ -140,7 +144,7 @@ The port budgets of the specification (section Timing budgets) give the share of
 
 The block's constraints count each budget from one register, the one whose clock arrival is nearest the mean, and OpenSTA takes that register's late arrival for setup and its early arrival for hold. The hand-off SDCs keep these numbers. The top balances its own registers to the mean arrival, which lies between the two, so each side of a port sees one of the gaps in the table.
 
-.. list-table:: Clock arrival at the reference register against the mean, run 09
+.. list-table:: Clock arrival at the reference register against the mean, run 10
    :header-rows: 1
    :widths: 52 24 24
 

@@ -920,7 +920,7 @@ A bank's M4 supply pins join the M5 straps above it, which meet the core's M6 st
 Sizing
 ------
 
-The block draws 66.1 mW at the sign-off power (runs 07 and 09), so each rail carries 94 mA at 0.7 V. The sizing gives the banks only the specification's 14.4 mW (3.0 mW per color bank, 1.2 mW per clip bank) and counts the other 51.7 mW, or 74 mA, as logic in the 18,190 um2 of core outside the banks: 4.1 uA/um2. That is an upper bound. The sign-off power of 66.1 mW is the Liberty power on the workload (31.6 mW of cells and 20.1 mW of macros) plus the specification's 14.4 mW, which the sign-off command adds to each macro instance on top of its Liberty power, so the logic draws 31.6 mW. The limit is 3% of the supply (21 mV) for the block and the GPU top together, because the top's grid drop adds in series, so the block's own share is aimed at a third of it.
+The block draws 66.1 mW at the sign-off power (runs 07, 09 and 10), so each rail carries 94 mA at 0.7 V. The sizing gives the banks only the specification's 14.4 mW (3.0 mW per color bank, 1.2 mW per clip bank) and counts the other 51.7 mW, or 74 mA, as logic in the 18,190 um2 of core outside the banks: 4.1 uA/um2. That is an upper bound. The sign-off power of 66.1 mW is the Liberty power on the workload (31.6 mW of cells and 20.1 mW of macros) plus the specification's 14.4 mW, which the sign-off command adds to each macro instance on top of its Liberty power, so the logic draws 31.6 mW. The limit is 3% of the supply (21 mV) for the block and the GPU top together, because the top's grid drop adds in series, so the block's own share is aimed at a third of it.
 
 The static drop of a strap fed at both ends, with current i per um along it, is i r L^2 / 8 at the middle, where r is its resistance per um and L the distance between its feed points. With the sheet resistances of the kit (M1 1.27, M2 0.83, M5 0.46, M6 0.38, M7 0.40 and M8 0.34 ohm per square):
 
@@ -961,7 +961,7 @@ The static drop of a strap fed at both ends, with current i per um along it, is 
 
 The sum, about 5 mV (0.7%), holds in the middle of the core. A row beyond the last M8 strap is fed from one end only, with a drop of i r L^2 / 2, so the M8 pairs are centred in their bands and no row is more than about 11 um of M7 from the mesh. With the pairs offset as in the first runs, the top 16 um of the core hung on M7 alone and the drop there was about 7 mV more.
 
-A color bank draws 4.3 mA a rail through its M4 pins. Over a bank the M5 straps meet M6 about 8 times along 84 um, the M6 straps meet M7 about 1.5 times across its 16.72 um, and each M7 strap reaches M8 about 4 times. The path to the mesh then drops about 6 mV at the middle of the bank. The sign-off of run 09 measured 9.3 mV (1.32%) on VDD and 10.1 mV (1.44%) on VSS, both worst at the odd clip bank, whose 8.36 um column is crossed by fewer M7 straps than a color bank. That leaves about 1.6% of the supply for the GPU top's grid. The widths of M7 and M8 and the cut pitches are those that pass the kit's DRC deck: 0.544 um is the widest M7 of the deck's width table, and the arrays between M6 and M7, M7 and M8 and M8 and M9 stand 0.34 by 0.08, 0.078 and 0.114 um apart, because pdngen's own arrays break the via spacing rules there.
+A color bank draws 4.3 mA a rail through its M4 pins. Over a bank the M5 straps meet M6 about 8 times along 84 um, the M6 straps meet M7 about 1.5 times across its 16.72 um, and each M7 strap reaches M8 about 4 times. The path to the mesh then drops about 6 mV at the middle of the bank. The sign-off of the release run (run 10, the same as run 09) measured 9.3 mV (1.32%) on VDD and 10.1 mV (1.44%) on VSS, both worst at the odd clip bank, whose 8.36 um column is crossed by fewer M7 straps than a color bank. That leaves about 1.6% of the supply for the GPU top's grid. The widths of M7 and M8 and the cut pitches are those that pass the kit's DRC deck: 0.544 um is the widest M7 of the deck's width table, and the arrays between M6 and M7, M7 and M8 and M8 and M9 stand 0.34 by 0.08, 0.078 and 0.114 um apart, because pdngen's own arrays break the via spacing rules there.
 
 Tracks
 ------
@@ -985,7 +985,7 @@ The grid's straps take signal tracks on M6 and M7, the only horizontal and verti
      - about 225 of 1,810
      - about 1,585
 
-A pair of straps blocks its width plus one spacing on each side. The buses over the row need about 640 of the M6 tracks there (section Routing over the macro row). The global router's report of run 09 gives M7 424,477 units of resource against 475,135 in run 07 (the M7 straps take 11%), with 1.1% used, and M6 448,776 against 443,643, because the via stacks of run 07 no longer take M6 pads. M6 is 21.8% used over the whole core.
+A pair of straps blocks its width plus one spacing on each side. The buses over the row need about 640 of the M6 tracks there (section Routing over the macro row). The global router's report of run 10 (as in run 09) gives M7 424,477 units of resource against 475,135 in run 07 (the M7 straps take 11%), with 1.1% used, and M6 448,776 against 443,643, because the via stacks of run 07 no longer take M6 pads. M6 is 21.8% used over the whole core.
 
 Clock tree
 ==========
@@ -1000,7 +1000,7 @@ Every clock net above the leaves (``clk``, the branches of the H-tree, the nets 
 
 The plan's trunk on M6 with drops on M7 is not built. The H-tree meets the specification's insertion limit and the port skew limits, and an own trunk would leave the gated subtrees unbalanced, since the builder balances only what it builds. The last paragraph of this section gives the skew that the worst paths see.
 
-The insertion delay is at most 350 ps at SS to every sink, flops, clock gates and SRAM clock pins alike, which is the specification's limit. ``make check-insertion`` reads the latest rising arrival at SS at every sink of the final database with its extracted parasitics and fails if one is over the limit. In run 09 the insertion at SS was 263.2 to 318.6 ps at the flops, 277.4 to 300.1 ps at the SRAM clock pins and 132.9 to 136.1 ps at the clock gates, and at FF 162.0 to 209.8 ps at the flops. The stage budget below assumes at most 30 ps of skew between launching and capturing registers. In run 09 the ten worst setup paths at SS all lose about 44 ps to skew, because their launching register sits on a later leaf of lane 1's gated subtree than the E2 registers it feeds, and they still meet with 7.8 ps to spare. The clock gates sit 140 to 186 ps ahead of their flops at SS, and their enables have 54.8 ps of setup slack at SS and 135.0 ps of hold slack at FF.
+The insertion delay is at most 350 ps at SS to every sink, flops, clock gates and SRAM clock pins alike, which is the specification's limit. ``make check-insertion`` reads the latest rising arrival at SS at every sink of the final database with its extracted parasitics and fails if one is over the limit. In run 10, the release run, the insertion at SS was 263.2 to 318.6 ps at the flops, 277.4 to 300.1 ps at the SRAM clock pins and 132.9 to 136.1 ps at the clock gates, and at FF 162.0 to 209.8 ps at the flops. The stage budget below assumes at most 30 ps of skew between launching and capturing registers. In run 10 the ten worst setup paths at SS all lose about 44 ps to skew, because their launching register sits on a later leaf of lane 1's gated subtree than the E2 registers it feeds, and they still meet with 7.8 ps to spare. The clock gates sit 140 to 186 ps ahead of their flops at SS, and their enables have 54.8 ps of setup slack at SS and 135.0 ps of hold slack at FF.
 
 
 Timing budgets

@@ -116,3 +116,13 @@ Each run that decided something has a short record beside this table, with its l
      - 0 after routing and after the ECO; sign-off DRC none beyond a stock block's
      - 7,828.9
      - 09-closure-sign-off.rst
+   * - 10
+     - 051fc62 (started at 142772c, same stage inputs), RTL 0ccb3b6
+     - release 1.0: GDS, full sign-off, hand-off views, release check
+     - +7.8 (sign-off, extracted)
+     - 0.00
+     - +7.4 (sign-off, FF)
+     - 0
+     - 0 after routing and after the ECO; sign-off DRC none beyond a stock block's
+     - 7,828.9
+     - 10-release.rst
