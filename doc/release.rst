@@ -27,7 +27,7 @@ Release
    * - ``make handoff``
      - every check passed: pins across the views, stand-alone timing and timing models within 0.001 ps of the block at every port, LVS netlist against the GDS
 
-The run started at commit 142772c and was fast-forwarded to 051fc62 during detailed routing. No file that a flow stage reads differs between the two, so the databases are those of 051fc62, and sign-off, the hand-off views and the release check ran at 051fc62. The run record gives the details and compares every figure with run 09, the closure run, whose figures it repeats exactly.
+The run started at commit 142772c and was fast-forwarded to 051fc62 during detailed routing. No file that a flow stage reads differs between the two, so the databases are those of 051fc62, and sign-off, the hand-off views and the release check ran at 051fc62. The run record gives the details and compares every figure with run 09, the closure run, whose sign-off figures it repeats exactly.
 
 
 Figures
@@ -160,4 +160,4 @@ signoff/pending holds no row, and the release check found nothing open. These ar
 - SRAM views. The platform's SRAM Liberty has one typical corner, derated by 10% at SS and FF, and charges every clock edge the same energy, so every SRAM path and the macros' power are estimates.
 - Drop share. The 1.56% of the drop limit left to the top comes from the sign-off drop, which counts the macros at their Liberty power plus the specification's. OpenROAD estimates 0.98% and 1.07% at the Liberty power alone.
 - Repeatability of files. The SPEF carries the date of its extraction and the GDS the date of its writing, so their SHA-256 change with every run of the same commit, while their content does not.
-- Flow. The ECO's retry after DRT-1231 has never been needed in a run. An ECO round with rerouting takes about 26 minutes. The hand-off SDCs are not written again when the sign-off command's sdc.tcl changes.
+- Flow. The post-CTS stage does not repeat bit for bit at 8 threads (two hold buffers were flipped between runs 09 and 10), although every database from global routing on was the same. The ECO's retry after DRT-1231 has never been needed in a run. An ECO round with rerouting takes about 26 minutes. The hand-off SDCs are not written again when the sign-off command's sdc.tcl changes.
