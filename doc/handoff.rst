@@ -211,7 +211,7 @@ Trial views take their wire parasitics from the placement and are not for releas
 Checks
 ======
 
-``make handoff-check`` runs two scripts on the views in build/handoff/. To check other files, you set ``HANDOFF_CHECK_DIR`` to their folder and ``HANDOFF_CHECK_REFERENCE`` to the folder of the recorded block timing. Any miss fails the target, and a missing view, an unparsed line or an unreadable file is a miss.
+``make handoff-check`` runs four scripts on the views in build/handoff/: the pin check, the LVS netlist check, and the timing check and the model check for each mode and corner. To check other files, you set ``HANDOFF_CHECK_DIR`` to their folder and ``HANDOFF_CHECK_REFERENCE`` to the folder of the recorded block timing and clock-to-output. Any miss fails the target, and a missing view, an unparsed line or an unreadable file is a miss.
 
 The pin check (scripts/check_handoff.tcl) fails unless:
 
