@@ -153,7 +153,7 @@ Open items
 signoff/pending holds no row, and the release check found nothing open. These are the limits of the release that you should know:
 
 - Clock tree. The block uses OpenROAD's H-tree, not the plan's M6 trunk with M7 drops (the specification, section Clock tree, gives the reason). The ten worst setup paths start at one register of lane 1 that sits on a late leaf of the lane's gated subtree, and each loses about 44 ps to skew, more than the plan's 30 ps term. They still meet with +7.8 ps.
-- DRC coverage. The sign-off command draws 56 of the die's 276 windows. The other 220 windows have not been checked with the DRC deck. In the windows drawn, DRC found 23,718 markers, all in the 17 rule classes that stock blocks also break.
+- DRC coverage. The sign-off command draws 56 of the die's 276 windows. In those, DRC found 23,718 markers, all in the 17 rule classes that stock blocks also break. Twelve further draws of the same GDS (``--seed`` 1 to 12) found nothing else, and together the thirteen draws checked 186 distinct windows. The other 90 windows have not been checked with the DRC deck.
 - First fill. A tile's first fill issues two edges after its TILE_START, where DR-05 of the design review asks for the next cycle. The testbench checks the stated cycles plus two.
 - No top-level tool has read the views. The abstract, the models, the SDCs and the LVS netlist have been read back only by the project's own checks in OpenROAD and KLayout. No top has been placed, routed, timed or run through LVS with them.
 - Timing models. Setup and hold are single values for a 0 ps input transition, and the setup and hold arcs leave out the block's own OCV, up to 30.1 ps of setup and 20.5 ps of hold at SS and 18.8 ps and 13.0 ps at FF in ``func`` (150.7 ps and 109.7 ps of setup on ``scan_en`` in ``shift``). The hand-off guide gives each group's figure.

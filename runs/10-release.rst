@@ -127,4 +127,18 @@ Release check
 
 runs/signoff.csv stays the record of run 09, because this run was compared with it and matched in all 16 items.
 
-Not run or not checked: the DRC deck on the windows that the sign-off command did not draw; a top-level tool reading the hand-off views; LVS of the LVS netlist against the GDS device by device, since the kit has no LVS deck; the plan's M6 trunk, which is not built.
+Further DRC draws
+-----------------
+
+After the release check, ``signoff run signoff/comp_slice.toml --only drc --seed N`` drew other windows of the same GDS for a review, for seeds 1 to 12, each with its own output folder. Each draw checked 56 windows and passed, with 23,412 to 25,465 markers in 16 to 18 rule classes that stock blocks also break and none in another class. scripts/drc_windows.py tells the windows apart by their contents (the same shapes on every layer make the same window) and stops if one run's windows are not all different. It was seen to stop on a folder whose two windows were copies of one. Over the release run's draw and the twelve others it counted:
+
+.. code-block:: text
+
+    drc_windows: full: 56 windows, 56 distinct so far
+    drc_windows: drc_seed1: 56 windows, 94 distinct so far
+    drc_windows: drc_seed4: 56 windows, 146 distinct so far
+    drc_windows: drc_seed8: 56 windows, 176 distinct so far
+    drc_windows: drc_seed12: 56 windows, 186 distinct so far
+    drc_windows: 186 distinct windows drawn in 13 runs
+
+Not run or not checked: the DRC deck on the 90 windows that no draw reached; a top-level tool reading the hand-off views; LVS of the LVS netlist against the GDS device by device, since the kit has no LVS deck; the plan's M6 trunk, which is not built.

@@ -40,7 +40,7 @@ Closed: release 1.0 (doc/release.rst); the specification, interface description,
 Open, with figures in doc/release.rst:
 
 - The clock tree is OpenROAD's H-tree, not the planned M6 trunk with M7 drops (the specification, section Clock tree, gives the reason). The worst setup paths lose about 44 ps to skew inside lane 1's gated subtree, more than the plan's 30 ps, and meet with +7.8 ps.
-- DRC is judged by the sign-off command on 56 of the die's 276 windows; the other windows were not drawn by the release run.
+- DRC is judged by the sign-off command on 56 of the die's 276 windows. Twelve further draws with `--seed` found no rule beyond the stock classes and brought the windows checked to 186; the other 90 have not been checked.
 - A tile's first fill issues two edges after its TILE_START (DR-05 asks for the next cycle); the bench checks the stated cycles plus two.
 - No top-level tool has read the views. The timing models' setup and hold arcs leave out the block's own OCV (up to 30.1 ps of setup at SS), and the SRAM timing and power are estimates from typical-only views.
 - The post-CTS stage is not bit-repeatable at 8 threads (two hold buffers flipped between runs 09 and 10); every database from global routing on was the same.
