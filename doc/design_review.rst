@@ -4,7 +4,7 @@ Design review
 
 The plan of the compositor slice was reviewed against the requirements before design work began, and reviewed a second time after its first fixes. Each finding below is a case that fails under the plan as it stood, with the fix that the specification now holds and the test or run that covers it. No requirement was eased.
 
-Bench runs are named by their plusargs (``+case=review``), and the reset runs are the four runs with ``+test=reset_*``. The specification lists every run under Verification. ``context_ownership`` and ``bank_pipeline`` are the Murphi models run by ``make model``. Run records are named by their titles. An entry marked planned does not exist yet and has not been run. The rows L-01 to L-08 are faults that the layout runs found in the implementation of the plan, each with the run that first showed it, H-01 to H-04 are faults of the hand-off views, and H-05 to H-12 faults of the flow's stops, the views and the integration figures found before the release.
+Bench runs are named by their plusargs (``+case=review``), and the reset runs are the four runs with ``+test=reset_*``. The specification lists every run under Verification. ``context_ownership`` and ``bank_pipeline`` are the Murphi models run by ``make model``. Run records are named by their titles. An entry marked planned does not exist yet and has not been run. The rows L-01 to L-08 are faults that the layout runs found in the implementation of the plan, each with the run that first showed it, H-01 to H-04 are faults of the hand-off views, H-05 to H-12 faults of the flow's stops, the views and the integration figures found before the release, and H-13 to H-17 faults of the release 1.0 documents found after the views went to the top.
 
 .. list-table::
    :header-rows: 1
@@ -220,3 +220,28 @@ Bench runs are named by their plusargs (``+case=review``), and the reset runs ar
      - minor
      - The record takes both figures from the router's reports and names the stage of each, and the README states the markers.
      - runs/09-closure-sign-off.rst, README.md
+   * - H-13
+     - The hand-off guide told the top to cover the OCV that the models' setup and hold arcs leave out with a ``-cell_check`` derate on the model. Most setup times are negative, because the block's own tree lies on the clock side of the check, so a late derate of 1.2 turns ``cmd_data[28]``'s -81.4 ps at SS into -97.7 ps and loosens the check, where the block's own OCV makes it -62.6 ps.
+     - serious
+     - The advice is withdrawn. The guide gives the OCV of each input group at SS and FF as a margin that the top adds on its paths into the block, and the release note lists the correction.
+     - ``make handoff-derates`` on run 10, whose lines the run record *Release run 1.0* quotes
+   * - H-14
+     - An MX instance placed on the grid of an R0 instance has every M4 pin 12 nm off the top's tracks, because the block is 2,373.75 M4 pitches high. The integration notes allowed R0 or MX without a condition.
+     - serious
+     - The integration notes give the placement grid of each orientation for top tracks at 0.012 + 0.048m um (y = 0.048n um in R0, 0.036 + 0.048n um in MX) and say that the M9 supply pins do not move.
+     - Derived from the abstract of run 10 (all 427 signal pins on M4 at 0.012 + 0.048k um). Not tested, because no check places the block at a top and the pin check compares the abstract with the GDS in the block's own coordinates only.
+   * - H-15
+     - The reference register's arrivals, the mean arrival at FF, the models' clock tree paths, the least output hold slack with the figures derived from it, and the earliest and latest clock-to-output of ``tile_valid`` stood in the integration notes and the hand-off guide but in no run record.
+     - minor
+     - The run record quotes the lines of the hand-off step's logs, the Liberty step's arrivals and the sign-off report that give them.
+     - Run record *Release run 1.0* (Figures for the top)
+   * - H-16
+     - The port budgets count from the reference register's late arrival for setup, 20.2 ps after the mean at SS, so writeback is left 319.8 ps of its 340 ps, and an output may change 20.1 ps before the mean. The integration notes gave this, but the release note listed no open item for it and the README's target table had no row for the port budgets.
+     - minor
+     - A README row gives each group's budget, its worst slack at SS and FF and the gap, and the release note and the README list the gap as open.
+     - Sign-off report of run 10 (slack) and the hand-off SDC step of run 10
+   * - H-17
+     - The hand-off guide put the inputs on the west edge and the outputs on the east, while ``cmd_ready`` and ``pix_ready`` are outputs on the west edge and ``tile_ready`` an input on the east. The integration notes called run 10 the closure run, which is run 09, and the closure run's record called ``u_clip_p0`` the odd clip bank, while p0 holds the even groups.
+     - minor
+     - Each statement is corrected, and the orientation rule of the integration notes names the port groups of each edge.
+     - scripts/check_floorplan.tcl (pin sides by prefix), the abstract of run 10 (pin directions by edge), the clip write enables of the bank sequencer

@@ -32,10 +32,10 @@ Views
      - ``extract_parasitics``, ``write_spef``
    * - ``comp_slice_func_ss.lib``, ``comp_slice_func_ff.lib``
      - timing model of the ``func`` mode at SS and FF
-     - ``write_timing_model``, one corner for each session
+     - ``write_timing_model`` and flow/scripts/handoff_liberty.tcl, one corner for each session
    * - ``comp_slice_shift_ss.lib``, ``comp_slice_shift_ff.lib``
      - timing model of the ``shift`` mode at SS and FF
-     - ``write_timing_model``, one corner for each session
+     - ``write_timing_model`` and flow/scripts/handoff_liberty.tcl, one corner for each session
    * - ``comp_slice_func_ss_early.lib`` and the three others
      - the same models with the earliest clock-to-output of every output, for hold
      - flow/scripts/handoff_liberty.tcl, from the session of its model
@@ -55,7 +55,7 @@ To check a delivery, you compare the output of ``sha256sum`` and ``stat -c %s`` 
 Abstract
 --------
 
-The signal pins sit on M4, the inputs on the west edge and the outputs on the east edge. The abstract blocks M1 to M8 over the whole area that the block's shapes cover, so the top routes no signal across the block. The pins lie inside the M4 blockage at the block's edge, as in the platform's fakeram abstracts, and are reached from outside the block. M8 is blocked because it holds the block's own mesh, which has no pins.
+The signal pins sit on M4. The west edge holds ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` and the command and pixel ports, among them the outputs ``cmd_ready`` and ``pix_ready``. The east edge holds the tile ports, among them the input ``tile_ready``, and ``scan_out``. Each pin is centred on one of the block's own M4 tracks, and the integration notes give the placement grid that keeps the pins on the top's tracks in each orientation. The abstract blocks M1 to M8 over the whole area that the block's shapes cover, so the top routes no signal across the block. The pins lie inside the M4 blockage at the block's edge, as in the platform's fakeram abstracts, and are reached from outside the block. M8 is blocked because it holds the block's own mesh, which has no pins.
 
 The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 11 of each. M9 holds no other shape of the block, so the abstract leaves M9 open, and you lay the top's M9 straps onto these pins. A top strap of one supply must not cross a pin of the other. ``write_abstract_lef`` also blocks the implant layers and M9. The hand-off step removes those blockages, after it has checked on the database that every M9 shape is a supply pin.
 
@@ -91,11 +91,11 @@ Each mode and corner has two models. The one named in the table is the latest mo
 
 Each model is written in an OpenROAD session of its own, in which only that corner's libraries are loaded. With both corners loaded, the fast model would carry the slow corner's clock-to-output delays and hide hold misses at the top. The session reads the database, the hand-off SPEF and the mode's constraints, and propagates the clock through the built tree.
 
-The constraints for the models are written without their ``set_driving_cell`` and ``set_load`` lines (build/handoff_work/comp_slice_MODE_views_CORNER.sdc). ``write_timing_model`` would otherwise count the driver of ``clk`` into every arc (about 25 ps) and the drivers of the inputs into their setup and hold times, while the top times its own drivers. It also builds each output's table over the load on top of the load that the constraints set, so the 10 fF of the constraints would count twice. Run 09's models were written with it, and their output arcs were 21.5 to 28.1 ps late at SS and 11.3 to 12.8 ps at FF. In the ``shift`` models ``scan_en`` is free, as the shift constraints leave it, so they carry its arcs to every scan flop and clock gate, which the top must time. In the ``func`` models ``scan_en`` is held at 0 and has no arc. Note that the setup time of ``scan_en`` is long, because its buffer tree reaches all 6,957 scan flops and the four clock gates (up to 2,386 ps at SS and 1,783 ps at FF in run 07). It fits the 10 ns shift period, but the top must switch ``scan_en`` early enough before the first shift or capture edge.
+The constraints for the models are written without their ``set_driving_cell`` and ``set_load`` lines (build/handoff_work/comp_slice_MODE_views_CORNER.sdc). ``write_timing_model`` would otherwise count the driver of ``clk`` into every arc (about 25 ps) and the drivers of the inputs into their setup and hold times, while the top times its own drivers. It also builds each output's table over the load on top of the load that the constraints set, so the 10 fF of the constraints would count twice. Run 09's models were written with it, and their output arcs were 21.5 to 28.1 ps late at SS and 11.3 to 12.8 ps at FF. In the ``shift`` models ``scan_en`` is free, as the shift constraints leave it, so they carry its arcs to every scan flop and clock gate, which the top must time. In the ``func`` models ``scan_en`` is held at 0 and has no arc. Note that the setup time of ``scan_en`` is long, because its buffer tree reaches all 6,957 scan flops and the four clock gates (in run 10 up to 2,612.3 ps at SS and 1,919.7 ps at FF without the OCV, and 2,762.9 ps and 2,029.4 ps with it). It fits the 10 ns shift period, but the top must switch ``scan_en`` early enough before the first shift or capture edge.
 
 Each model holds:
 
-- setup and hold of every input that reaches a register, against the rising edge of ``clk``,
+- setup and hold of every input that reaches a register, against the rising edge of ``clk``, with the block's own OCV in them (except in release 1.0, see below),
 - clock-to-output delay and transition of every output, as tables over the load, from the output's latest path in the latest model and from its earliest path in the earliest model,
 - the capacitance of every input pin,
 - ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``, the earliest and the latest arrival from the ``clk`` pin at a register clock pin of the final tree at that corner, which you use to balance the top's tree,
@@ -107,14 +107,13 @@ Each model holds:
 
 Setup and hold are single values, not tables over the input transition, because ``write_timing_model`` writes no such tables. They are taken with a transition of 0 ps at the pin, because the model's constraints set no driver and no input transition. A real transition makes the setup time longer and the hold time shorter. In run 07 at SS, a 40 ps transition at ``cmd_valid`` moved its setup from -94.0 ps to -79.6 ps and its hold from 125.7 ps to 111.3 ps. You therefore add the effect of your transition to the setup of your paths into the block, or keep the transition at its pins small.
 
-What the models leave out:
+The setup and hold arcs that ``make handoff`` writes carry the block's own OCV, so you read the models without a derate of your own on them. ``write_timing_model`` ignores the derates of the constraints, so the Liberty step measures the setup and hold time of each edge at every input in the same session, once with the derates of the constraints and once without them. With the derates, setup takes the late data path (1.05) against the early clock path (0.95), and hold the early data path against the late clock path, as the block's sign-off times them. A setup time is the period less the input's arrival and its slack, and a hold time is the arrival less the slack. Both count from the ``clk`` port with the clock uncertainty set to 0 and no transition at the pin, as the arcs of ``write_timing_model`` do. Each arc then grows by its own pin's difference between the two measures. The step stops if a measure without derates differs from the arc that ``write_timing_model`` wrote by more than 0.5 ps, or if the timed inputs and the arcs do not match one for one. It was seen to stop in a session that kept the clock uncertainty of the constraints, which adds 8 ps to every hold time (``cmd_valid`` at FF, 104.211 ps in the arc and 112.211 ps measured).
 
-- Paths inside the block. They are closed by the block's own sign-off.
-- Derates. ``write_timing_model`` ignores the derates of the constraints, so every arc is the block's timing without its 5% OCV. A clock-to-output arc is the block's whole delay from the ``clk`` pin, and the block's own derates scale it by exactly 1.05 (no output path passes an SRAM), so your ``-cell_delay`` derate on the arc covers it if it is 5% or more. A cell-delay derate does not reach the setup and hold arcs, and the table below gives what they leave out. You add it as margin on your paths into the block, or as a ``-cell_check`` derate on the model.
-- Slew and capacitance limits on the pins. The top must keep the transition at the block's inputs within the platform's limits by its own constraints.
-- Power, leakage and noise.
+Release 1.0's models (the ``.lib`` files of its manifest under Release run) were written before the Liberty step added the OCV, and their setup and hold arcs leave it out. With those models you add the figures of the table below as margin to the setup and hold that your paths into the block must meet. The models of the next release carry the OCV in their arcs.
 
-.. list-table:: OCV that the setup and hold arcs leave out, largest of each group in ps, ``func`` mode, run 10 (``make handoff-derates``)
+A ``-cell_check`` derate on the model cannot stand in for the OCV. Most setup times of the block are negative, because its own clock tree lies on the clock side of the check. At SS the falling ``cmd_data[28]`` has a setup time of -81.4 ps without derates, and its OCV makes that -62.6 ps. A late check derate of 1.2 would make it -97.7 ps, which loosens the check. You therefore set no ``-cell_check`` derate on either release's models.
+
+.. list-table:: Block OCV of the setup and hold arcs, largest of each input group in ps, run 10
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -143,8 +142,23 @@ What the models leave out:
      - 20.4
      - 12.3
      - 12.7
+   * - ``scan_en``, ``shift`` only
+     - 150.7
+     - 18.9
+     - 109.7
+     - 11.2
 
-The ``shift`` models leave out the same, except on ``scan_en``, whose setup arc leaves out 150.7 ps at SS and 109.7 ps at FF. The clock-to-output arcs of both models lie within 0.8 ps of the block's timing without derates, and the block's derates move them by up to 27.3 ps (latest) and 22.2 ps (earliest) at SS and 17.1 ps and 13.7 ps at FF.
+The table gives the ``func`` mode, except for the last row. The ``shift`` mode has the same figures to within 0.1 ps, and ``scan_en`` in addition. The OCV of every arc is at least 14.8 ps at SS and 9.4 ps at FF.
+
+``make handoff-derates`` measures the block's derated timing again, in a session of its own for each mode and corner, and records the figure with derates, the figure without them and the model's figure of every port (build/handoff_work/derates_MODE_CORNER.txt). The model check compares the models with it. On release 1.0's views it gave the table's figures as the OCV that their arcs leave out. On run 10's database the setup and hold arcs of all four models with the OCV lay within 0.004 ps of the derated block, and the block's derated timing was the same as for release 1.0.
+
+What the models leave out:
+
+- Paths inside the block. They are closed by the block's own sign-off.
+- Derates on the clock-to-output arcs. An output arc is the block's whole delay from the ``clk`` pin without derates, and the block's own derates scale it by exactly 1.05 (no output path passes an SRAM). Your ``-cell_delay`` derate on the model covers it if it is 5% or more, early and late. In run 10 the derates moved the output arcs by up to 27.3 ps (latest) and 22.2 ps (earliest) at SS and by 17.1 ps and 13.7 ps at FF. A ``-cell_delay`` derate does not reach the setup and hold arcs, so it does not count their OCV twice.
+- Clock uncertainty. You add your own.
+- Slew and capacitance limits on the pins. The top must keep the transition at the block's inputs within the platform's limits by its own constraints.
+- Power, leakage and noise.
 
 Note that the SRAMs (``fakeram_256x128``, ``fakeram7_256x32``) have a Liberty view at one typical corner only, which the block uses at SS and at FF with the 10% derate of its constraints. Every SRAM path inside the block, and with it the block's timing closure that these models rest on, is therefore an estimate. No port arc passes through an SRAM, because every port is registered.
 
@@ -197,6 +211,8 @@ You build the views with
 
 which writes them into build/handoff/, runs the checks below and, when they pass, writes the manifest. Every step prints lines that start with ``handoff:`` and the time its session took, and the logs of the OpenROAD sessions are kept in build/handoff_work/logs/. A step that fails stops the target and removes its view. The sessions run one at a time with four threads each.
 
+Before its checks, ``make handoff`` also runs ``make handoff-derates``, because the model check compares the models with the derated timing that it records. On run 10's database the sessions took about 33 minutes in all, 5 of them in the checks, against 16 minutes for release 1.0. The four sessions of ``make handoff-derates`` account for about 10 minutes of the increase, and each Liberty session now times every input twice.
+
 The make variable ``HANDOFF_DB`` names the database (default build/flow/final/comp_slice.odb), and the GDS is taken from the file of the same name with the suffix .gds. ``HANDOFF_DIR`` and ``HANDOFF_WORK`` move the views and the work files to other folders. The views are written again whenever the content of the database changes, and the views of the previous database are removed first, so that no view of another database is left behind. ``make handoff`` never starts the flow itself, so you build the final stage and its GDS first (``make gds``).
 
 Each view also has a target of its own: ``handoff-gds``, ``handoff-lef``, ``handoff-netlist``, ``handoff-lvs-netlist``, ``handoff-spef``, ``handoff-lib``, ``handoff-sdc`` and ``handoff-scan``. Before the flow is routed, you can write trial views from the clock-tree database with
@@ -211,7 +227,7 @@ Trial views take their wire parasitics from the placement and are not for releas
 Checks
 ======
 
-``make handoff-check`` runs four scripts on the views in build/handoff/: the pin check, the LVS netlist check, and the timing check and the model check for each mode and corner. To check other files, you set ``HANDOFF_CHECK_DIR`` to their folder and ``HANDOFF_CHECK_REFERENCE`` to the folder of the recorded block timing and clock-to-output. Any miss fails the target, and a missing view, an unparsed line or an unreadable file is a miss.
+``make handoff-check`` runs four scripts on the views in build/handoff/: the pin check, the LVS netlist check, and the timing check and the model check for each mode and corner. To check other files, you set ``HANDOFF_CHECK_DIR`` to their folder and ``HANDOFF_CHECK_REFERENCE`` to the folder of the recorded block timing, clock-to-output and derated timing. Any miss fails the target, and a missing view, an unparsed line or an unreadable file is a miss.
 
 The pin check (scripts/check_handoff.tcl) fails unless:
 
@@ -222,13 +238,36 @@ The pin check (scripts/check_handoff.tcl) fails unless:
 - each model gives setup and hold on every ``scan_in`` and a clock-to-output arc on every ``scan_out``, the ``shift`` models setup and hold on ``scan_en``, and the ``func`` models no arc on ``scan_en``,
 - the scan description is generated by its script and lists 24 chains.
 
-The model check (scripts/check_handoff_models.tcl) runs once for each mode and corner. It wraps the block in a top with the same ports, reads the latest model with ``read_liberty -max`` and the earliest with ``read_liberty -min``, creates a propagated clock at ``clk`` and reads the earliest and latest arrival of each edge at every output. It fails unless each is within 1 ps of the arrival that the Liberty step recorded on the block without derates and without external load. The clock must be propagated, because with an ideal clock OpenSTA takes the model's clock tree path off the output arcs. ``make handoff-models-fault`` shows it failing on a pair whose earliest model is a copy of the latest one. On run 10's views it printed, as on run 09's:
+The model check (scripts/check_handoff_models.tcl) runs once for each mode and corner. It wraps the block in a top with the same ports, reads the latest model with ``read_liberty -max`` and the earliest with ``read_liberty -min``, and creates a propagated clock at ``clk``. The clock must be propagated, because with an ideal clock OpenSTA takes the model's clock tree path off the output arcs. The check fails unless:
+
+- the earliest and latest arrival of each edge at every output is within 1 ps of the arrival that the Liberty step recorded on the block without derates and without external load,
+- every setup and hold time that the top sees is at most 1 ps shorter than the block's own derated figure from ``make handoff-derates``, for each edge of every input, and the block and the models have the same checks.
+
+The top's setup and hold times are read with an input delay of 0 on every input, as the period less the slack and as the negated slack. For each group of inputs the check prints how far the models' figures lie from the derated block and the largest OCV that they carry. On the models with the OCV written from run 10's database (see Release run) it printed for ``func`` SS:
 
 .. code-block:: text
 
-   FAIL: scan_out[11] rise min: model 410.970 ps, block 392.138 ps
+   check_handoff_models: func_ss clock-to-output of 173 outputs, largest difference 0.001 ps
+   check_handoff_models: func_ss inputs cmd_* (41 pins): setup -0.001 to +0.001 ps against the derated block, OCV up to 18.8 ps; hold -0.001 to +0.000 ps against the derated block, OCV up to 19.2 ps
+   check_handoff_models: func_ss inputs pix_* (161 pins): setup -0.001 to +0.001 ps against the derated block, OCV up to 22.2 ps; hold -0.001 to +0.001 ps against the derated block, OCV up to 20.5 ps
+   check_handoff_models: func_ss inputs tile_* (1 pins): setup +0.000 to +0.001 ps against the derated block, OCV up to 30.1 ps; hold -0.000 to +0.000 ps against the derated block, OCV up to 20.1 ps
+   check_handoff_models: func_ss inputs other (25 pins): setup -0.001 to +0.001 ps against the derated block, OCV up to 19.8 ps; hold -0.001 to +0.000 ps against the derated block, OCV up to 20.4 ps
+   check_handoff_models: PASS, func_ss clock-to-output of 173 outputs within 1.0 ps of the block, and 912 setup and hold checks of 228 inputs no more than 1.0 ps looser than the derated block
+
+The check failed on release 1.0's ``func`` SS pair, which leaves the OCV out. All 912 setup and hold checks were short, the ``cmd_`` inputs by 15.3 to 18.8 ps in setup and 15.7 to 19.2 ps in hold, and ``tile_ready`` by up to 30.1 ps in setup.
+
+``make handoff-models-fault`` shows the check failing on a pair whose earliest model is a copy of the latest one, and ``make handoff-ocv-fault`` on the setup and hold of one pin. The second copies the ``func`` SS models with the rising setup of ``cmd_valid`` 5 ps shorter in the latest model and its rising hold 5 ps shorter in the earliest model, and expects the check to fail on both. On the models with the OCV from run 10's database they printed:
+
+.. code-block:: text
+
+   handoff-models-fault: the model check failed as expected:
    FAIL: scan_out[11] fall min: model 408.653 ps, block 390.606 ps
-   check_handoff_models: FAIL, 346 arrivals of comp_slice_func_ss.lib and its earliest model more than 1.0 ps from the block
+   FAIL: and 336 more
+   check_handoff_models: FAIL, func_ss has 346 arrivals more than 1.0 ps from the block and 0 setup or hold checks looser than the derated block by more than 1.0 ps or missing
+   handoff-ocv-fault: the model check failed as expected:
+   FAIL: cmd_valid hold rise: model 138.855 ps, derated block 143.855 ps
+   FAIL: cmd_valid setup rise: model -80.528 ps, derated block -75.528 ps
+   check_handoff_models: FAIL, func_ss has 0 arrivals more than 1.0 ps from the block and 2 setup or hold checks looser than the derated block by more than 1.0 ps or missing
 
 The LVS netlist check (scripts/check_lvs_netlist.py, run in KLayout) reads the GDS and counts the instances of its top cell by cell. A cell holds devices when its layout has a gate (7/0) over active (11/0), and a cell with no shape at all is a macro's reference. The check fails unless the LVS netlist has exactly as many instances of each cell as the GDS has of each device-holding or macro cell, none of the others, the ports ``VDD`` and ``VSS``, and both supply pins of every instance on them. It does not compare connectivity, which the block's own sign-off LVS does.
 
@@ -366,4 +405,6 @@ Every port's worst setup and hold slack agreed to within 0.001 ps in all four. T
 
 The target took 16 minutes from empty folders, 5 of them in the checks. The SPEF carries the date of its extraction and the GDS the date it was written, so their SHA-256 change with every run even when the content does not. Every other view of run 10 has the same SHA-256 as the views written from run 09's database with the same scripts. In run 07 the same target passed on that run's database, whose hold miss at FF (-5.1 ps) the views showed unchanged.
 
-What was not verified: no top-level flow has read the abstract, the models, the SDCs or the LVS netlist, no router at the top has reached the pins through the abstract's blockage, and no LVS tool has compared the LVS netlist with the GDS device by device. The scan description of run 07 was compared with the chains that the scan shift simulation traces in that run's netlist (same flops in the same order, same polarity at ``scan_out``); for runs 09 and 10 only the description's own checks ran. No ATPG tool has read it.
+The models with the OCV in their arcs came after release 1.0 and were not delivered. The current scripts wrote and checked views of run 10's final database in folders outside the build and the release. Every check passed in all four modes and corners (see Checks for the model check's lines), and ``make handoff-models-fault`` and ``make handoff-ocv-fault`` failed as expected. The GDS, the abstract, both netlists, the scan description and the SDCs have the SHA-256 of release 1.0, and the SPEF differs only in its date. The eight models are new. ``make handoff-check-fault`` and ``make handoff-lvs-fault`` were not run on these views.
+
+What was not verified: no top-level flow or tool has read the abstract, the models (release 1.0's or those with the OCV), the SDCs or the LVS netlist, no top has placed the block in either orientation, no router at the top has reached the pins through the abstract's blockage, and no LVS tool has compared the LVS netlist with the GDS device by device. The scan description of run 07 was compared with the chains that the scan shift simulation traces in that run's netlist (same flops in the same order, same polarity at ``scan_out``); for runs 09 and 10 only the description's own checks ran. No ATPG tool has read it.

@@ -2,7 +2,7 @@
 Compositor slice integration
 =============================
 
-``comp_slice`` is delivered as one hard block, which the GPU top places four times, once for each slice. Each instance takes commands from the binner and pixels from its rasterizer on the west edge and sends finished tiles to writeback on the east edge. Every instance runs on the core clock and has its own reset input. The block is built with ``LANES`` = 2, which sets its size but not its ports. The ports and their rules are given in the interface description, and the sizes, limits and budgets in the specification. Figures below name the run that measured them. Run 10 is the run of release 1.0 (runs/10-release.rst), which repeated every figure of run 10, the closure run.
+``comp_slice`` is delivered as one hard block, which the GPU top places four times, once for each slice. Each instance takes commands from the binner and pixels from its rasterizer on the west edge and sends finished tiles to writeback on the east edge. Every instance runs on the core clock and has its own reset input. The block is built with ``LANES`` = 2, which sets its size but not its ports. The ports and their rules are given in the interface description, and the sizes, limits and budgets in the specification. Figures below name the run that measured them. Run 10 is the run of release 1.0 (runs/10-release.rst), which repeated every sign-off figure of run 09, the closure run.
 
 
 Hand-off views
@@ -37,13 +37,31 @@ Hand-off views
    * - ``comp_slice_manifest.txt``
      - size and SHA-256 of every view
 
-Each view leaves something out. The abstract has no antenna values, so the top cannot judge antennas on nets that cross the block's edge from it. The timing models give setup and hold as single values for a 0 ps transition at the pin, and their setup and hold arcs leave out the block's own OCV (up to 30.1 ps of setup and 20.5 ps of hold at SS, as the hand-off guide gives by port group). Read the latest model for setup and the earliest for hold (``read_liberty -max`` and ``-min`` in OpenSTA), because the latest model's output arcs come from the latest paths, up to 112 ps after the earliest at SS. The SRAM models of the ASAP7 platform have a typical view only, which the block derates by 10% at every corner, so figures that include a macro path are estimates.
+Each view leaves something out. The abstract has no antenna values, so the top cannot judge antennas on nets that cross the block's edge from it. The timing models give setup and hold as single values for a 0 ps transition at the pin, and their setup and hold arcs leave out the block's own OCV (up to 30.1 ps of setup and 20.5 ps of hold at SS), which you add as margin on your paths into the block with the figures that the hand-off guide gives by port group. Read the latest model for setup and the earliest for hold (``read_liberty -max`` and ``-min`` in OpenSTA), because the latest model's output arcs come from the latest paths, up to 112 ps after the earliest at SS. The SRAM models of the ASAP7 platform have a typical view only, which the block derates by 10% at every corner, so figures that include a macro path are estimates.
 
 
 Placing the block
 =================
 
-The block is 227.88 x 113.94 um. You place each instance in R0 or MX, so that the inputs stay on the west edge and tile out on the east edge. MX mirrors the block about its horizontal axis, so the pin order on both edges runs from north to south: the command pins then sit at the south end of the west edge, and lane 0's pixel pins at the north end. Rotations and MY are not allowed, because they move the inputs off the west edge. Place the rasterizer against the west edge of its slice, because the ``pix_`` budget assumes an adjacent source. The binner can be further away, and writeback sits east of the slices.
+The block is 227.88 x 113.94 um. You place each instance in R0 or MX, so that the command and pixel ports stay on the west edge and the tile ports on the east edge. MX mirrors the block about its horizontal axis, so the pin order on both edges runs from north to south: the command pins then sit at the south end of the west edge, and lane 0's pixel pins at the north end. Rotations and MY are not allowed, because they move the command and pixel ports off the west edge. Place the rasterizer against the west edge of its slice, because the ``pix_`` budget assumes an adjacent source. The binner can be further away, and writeback sits east of the slices.
+
+Every signal pin is on M4, centred at y = 0.012 + 0.048k um from the block's origin, which is the block's own M4 track grid. The block is 113.94 um high, that is 2,373.75 M4 pitches, so in MX the pins sit at 0.024 + 0.048k um from the lower edge of the instance, a quarter pitch from where R0 puts them. With the top's M4 tracks at 0.012 um plus a multiple of 0.048 um from the top's origin, each orientation therefore has its own placement grid for the y of the instance's location (the lower-left corner of its placed outline, as DEF gives it). An MX instance placed on the R0 grid has every signal pin 12 nm off the tracks.
+
+.. list-table:: Placement grid for the top's M4 tracks at 0.012 + 0.048m um
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Orientation
+     - Pin centres above the instance's lower edge
+     - y of the instance's location
+   * - R0
+     - 0.012 + 0.048k um
+     - 0.048n um
+   * - MX
+     - 0.024 + 0.048k um
+     - 0.036 + 0.048n um
+
+The supply pins are vertical M9 straps that run from 2.151 um to 111.789 um, symmetric about the block's middle, so MX leaves them where R0 puts them, and the x grid is the same in both orientations. The grids are derived from the abstract of run 10 and are untested. The pin check of ``make handoff-check`` compares the abstract's pins with the GDS in the block's own coordinates, that is R0 at the block's origin, and does not compare them with any track grid. No check has placed the block at a top in either orientation.
 
 The block uses M1 to M7 for signals and M8 and M9 for its power grid. The LEF blocks M1 to M8 over the block except at the signal pins, so the top routes no signal across it. Keep a halo of 2.16 um (the block's own margin around its core) free of the top's cells on every side, so that the pins on M4 can be reached.
 

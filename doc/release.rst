@@ -155,9 +155,22 @@ signoff/pending holds no row, and the release check found nothing open. These ar
 - Clock tree. The block uses OpenROAD's H-tree, not the plan's M6 trunk with M7 drops (the specification, section Clock tree, gives the reason). The ten worst setup paths start at one register of lane 1 that sits on a late leaf of the lane's gated subtree, and each loses about 44 ps to skew, more than the plan's 30 ps term. They still meet with +7.8 ps.
 - DRC coverage. The sign-off command draws 56 of the die's 276 windows. In those, DRC found 23,718 markers, all in the 17 rule classes that stock blocks also break. Twelve further draws of the same GDS (``--seed`` 1 to 12) found nothing else, and together the thirteen draws checked 186 distinct windows. The other 90 windows have not been checked with the DRC deck.
 - First fill. A tile's first fill issues two edges after its TILE_START, where DR-05 of the design review asks for the next cycle. The testbench checks the stated cycles plus two.
-- No top-level tool has read the views. The abstract, the models, the SDCs and the LVS netlist have been read back only by the project's own checks in OpenROAD and KLayout. No top has been placed, routed, timed or run through LVS with them.
-- Timing models. Setup and hold are single values for a 0 ps input transition, and the setup and hold arcs leave out the block's own OCV, up to 30.1 ps of setup and 20.5 ps of hold at SS and 18.8 ps and 13.0 ps at FF in ``func`` (150.7 ps and 109.7 ps of setup on ``scan_en`` in ``shift``). The hand-off guide gives each group's figure.
+- No top-level tool has read the views. The abstract, the models, the SDCs and the LVS netlist have been read back only by the project's own checks in OpenROAD and KLayout. No top has been placed, routed, timed or run through LVS with them, so the placement grid of each orientation in the integration notes is derived from the abstract and untested.
+- Timing models. Setup and hold are single values for a 0 ps input transition, and the setup and hold arcs leave out the block's own OCV, up to 30.1 ps of setup and 20.5 ps of hold at SS and 18.8 ps and 13.0 ps at FF in ``func`` (150.7 ps and 109.7 ps of setup on ``scan_en`` in ``shift``). You add the hand-off guide's figure for each input group as margin on your paths into the block. Release 1.1's models will carry the OCV in their setup and hold arcs.
+- Port budgets. The block's constraints count each port budget from the register nearest the mean clock arrival, with its late arrival for setup and its early arrival for hold. At SS the late arrival is 20.2 ps after the mean and the early one 20.1 ps before it (12.6 ps and 12.5 ps at FF). Sign-off therefore lets an output arrive up to 20.2 ps later than the specification's budget allows, so writeback is left 319.8 ps of its 340 ps, and it lets an output change 20.1 ps before the mean. In run 10 every output's slack covers the gap (at least 75.9 ps of setup at SS and 54.3 ps of hold at FF), but no check holds a later database to it. The integration notes give the figures for each output.
 - SRAM views. The platform's SRAM Liberty has one typical corner, derated by 10% at SS and FF, and charges every clock edge the same energy, so every SRAM path and the macros' power are estimates.
 - Drop share. The 1.56% of the drop limit left to the top comes from the sign-off drop, which counts the macros at their Liberty power plus the specification's. OpenROAD estimates 0.98% and 1.07% at the Liberty power alone.
 - Repeatability of files. The SPEF carries the date of its extraction and the GDS the date of its writing, so their SHA-256 change with every run of the same commit, while their content does not.
 - Flow. The post-CTS stage does not repeat bit for bit at 8 threads (two hold buffers were flipped between runs 09 and 10), although every database from global routing on was the same. The ECO's retry after DRT-1231 has never been needed in a run. An ECO round with rerouting takes about 26 minutes. The hand-off SDCs are not written again when the sign-off command's sdc.tcl changes.
+
+
+Corrections after release
+=========================
+
+The views are unchanged. After they went to the top, these statements of the 1.0 documents were corrected:
+
+- The hand-off guide advised covering the OCV that the models' setup and hold arcs leave out with a ``-cell_check`` derate on the model. Most of those setup times are negative, so a late check derate loosens the check instead of adding margin. The advice is withdrawn, and the guide's figures are margins that you add on your paths into the block.
+- The integration notes allowed R0 or MX without a condition. In MX the M4 pins sit 12 nm off the track grid that holds an R0 instance's pins, so the notes now give the placement grid of each orientation.
+- The reference register's arrivals, the mean arrival at FF, the models' clock tree paths, the least output hold slack and the ``tile_valid`` arrivals are now quoted from run 10's logs and reports in its run record. No figure changed.
+- The port budgets' gap was added to the open items above and to the README.
+- The hand-off guide put every input on the west edge and every output on the east edge, while ``cmd_ready`` and ``pix_ready`` are outputs on the west edge and ``tile_ready`` an input on the east edge. The integration notes named run 10 as the closure run, which is run 09, and the closure run's record called ``u_clip_p0`` the odd clip bank, which holds the even groups.

@@ -961,7 +961,7 @@ The static drop of a strap fed at both ends, with current i per um along it, is 
 
 The sum, about 5 mV (0.7%), holds in the middle of the core. A row beyond the last M8 strap is fed from one end only, with a drop of i r L^2 / 2, so the M8 pairs are centred in their bands and no row is more than about 11 um of M7 from the mesh. With the pairs offset as in the first runs, the top 16 um of the core hung on M7 alone and the drop there was about 7 mV more.
 
-A color bank draws 4.3 mA a rail through its M4 pins. Over a bank the M5 straps meet M6 about 8 times along 84 um, the M6 straps meet M7 about 1.5 times across its 16.72 um, and each M7 strap reaches M8 about 4 times. The path to the mesh then drops about 6 mV at the middle of the bank. The sign-off of the release run (run 10, the same as run 09) measured 9.3 mV (1.32%) on VDD and 10.1 mV (1.44%) on VSS, both worst at the odd clip bank, whose 8.36 um column is crossed by fewer M7 straps than a color bank. That leaves about 1.6% of the supply for the GPU top's grid. The widths of M7 and M8 and the cut pitches are those that pass the kit's DRC deck: 0.544 um is the widest M7 of the deck's width table, and the arrays between M6 and M7, M7 and M8 and M8 and M9 stand 0.34 by 0.08, 0.078 and 0.114 um apart, because pdngen's own arrays break the via spacing rules there.
+A color bank draws 4.3 mA a rail through its M4 pins. Over a bank the M5 straps meet M6 about 8 times along 84 um, the M6 straps meet M7 about 1.5 times across its 16.72 um, and each M7 strap reaches M8 about 4 times. The path to the mesh then drops about 6 mV at the middle of the bank. The sign-off of the release run (run 10, the same as run 09) measured 9.3 mV (1.32%) on VDD and 10.1 mV (1.44%) on VSS, both worst at the even clip bank ``u_clip_p0``, whose 8.36 um column is crossed by fewer M7 straps than a color bank. That leaves about 1.6% of the supply for the GPU top's grid. The widths of M7 and M8 and the cut pitches are those that pass the kit's DRC deck: 0.544 um is the widest M7 of the deck's width table, and the arrays between M6 and M7, M7 and M8 and M8 and M9 stand 0.34 by 0.08, 0.078 and 0.114 um apart, because pdngen's own arrays break the via spacing rules there.
 
 Tracks
 ------

@@ -23,7 +23,9 @@ handoff_corner = $(lastword $(subst _, ,$(1)))
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/comp_slice,.gds .lef .v _lvs.v .spef _scan.txt) \
 	$(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_DIR)/comp_slice_$(scene).lib $(HANDOFF_DIR)/comp_slice_$(scene)_early.lib \
 		$(HANDOFF_DIR)/comp_slice_$(scene).sdc)
-HANDOFF_REFERENCES = $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_WORK)/timing_$(scene).txt $(HANDOFF_WORK)/model_arrivals_$(scene).txt)
+HANDOFF_DERATES = $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_WORK)/derates_$(scene).txt)
+HANDOFF_REFERENCES = $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_WORK)/timing_$(scene).txt $(HANDOFF_WORK)/model_arrivals_$(scene).txt) \
+	$(HANDOFF_DERATES)
 HANDOFF_MANIFEST = $(HANDOFF_DIR)/comp_slice_manifest.txt
 
 # Run one hand-off session: script, log name, environment
@@ -36,13 +38,13 @@ define handoff_session
 endef
 
 .PHONY: handoff handoff-gds handoff-lef handoff-netlist handoff-lvs-netlist handoff-spef handoff-lib handoff-sdc handoff-scan \
-	handoff-check handoff-check-fault handoff-lvs-fault handoff-models-fault handoff-derates handoff-always
+	handoff-check handoff-check-fault handoff-lvs-fault handoff-models-fault handoff-ocv-fault handoff-derates handoff-always
 
 # Run the sessions one at a time, so that the hand-off takes four threads at most
 .NOTPARALLEL: handoff handoff-lib handoff-sdc handoff-check handoff-derates
 
-# Build the views, check them, then list them in the manifest
-handoff: $(HANDOFF_VIEWS)
+# Build the views and the block's derated timing, check them, then list the views in the manifest
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_DERATES)
 	@start=$$SECONDS; rm -f $(HANDOFF_MANIFEST); \
 	$(MAKE) --no-print-directory handoff-check; \
 	echo "handoff: checks took $$((SECONDS - start)) s"
@@ -176,7 +178,8 @@ handoff-lvs-fault: $(HANDOFF_DIR)/comp_slice.gds $(HANDOFF_DIR)/comp_slice.v $(H
 	done
 
 # Show that the model check fails on a pair whose earliest model is the latest one
-handoff-models-fault: $(HANDOFF_DIR)/comp_slice.v $(HANDOFF_DIR)/comp_slice.lef $(HANDOFF_DIR)/comp_slice_func_ss.lib
+handoff-models-fault: $(HANDOFF_DIR)/comp_slice.v $(HANDOFF_DIR)/comp_slice.lef $(HANDOFF_DIR)/comp_slice_func_ss.lib \
+		$(HANDOFF_WORK)/model_arrivals_func_ss.txt $(HANDOFF_WORK)/derates_func_ss.txt
 	rm -rf $(HANDOFF_FAULT)/models
 	mkdir -p $(HANDOFF_FAULT)/models
 	ln -s $(abspath $(HANDOFF_DIR)/comp_slice.v) $(abspath $(HANDOFF_DIR)/comp_slice.lef) \
@@ -185,11 +188,34 @@ handoff-models-fault: $(HANDOFF_DIR)/comp_slice.v $(HANDOFF_DIR)/comp_slice.lef 
 	@if HANDOFF_CHECK_DIR=$(HANDOFF_FAULT)/models HANDOFF_CHECK_REFERENCE=$(HANDOFF_CHECK_REFERENCE) HANDOFF_MODE=func HANDOFF_CORNER=ss \
 		$(HANDOFF_RUN) scripts/check_handoff_models.tcl > $(HANDOFF_FAULT)/models/check.log 2>&1; then \
 		cat $(HANDOFF_FAULT)/models/check.log; echo "FAIL: handoff-models-fault: the model check passed without earliest arcs"; exit 1; fi
+	@grep -q "^FAIL: .* min: model" $(HANDOFF_FAULT)/models/check.log || \
+		{ cat $(HANDOFF_FAULT)/models/check.log; echo "FAIL: handoff-models-fault: the model check failed, but not on an earliest arrival"; exit 1; }
 	@echo "handoff-models-fault: the model check failed as expected:"; grep "FAIL" $(HANDOFF_FAULT)/models/check.log | tail -3
 
-# Compare each timing model with the block's own derated timing
-HANDOFF_DERATES = $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_WORK)/derates_$(scene).txt)
+# Show that the model check fails on a pin whose setup and hold are 5 ps shorter than the derated block's
+# The latest model loses 5 ps of the setup of cmd_valid and the earliest model 5 ps of its hold,
+# both on the rising edge, so the check must find one in each model.
+HANDOFF_SHORTEN = awk 'BEGIN { FS = OFS = "\"" } /^    pin\(/ { pin = $$2; type = "" } /timing_type :/ { type = $$0; sub(/.*: /, "", type); sub(/;.*/, "", type) } \
+	/_constraint\(/ { edge = $$0 } pin == "cmd_valid" && type == arc && edge ~ /rise_constraint/ && /values\(/ { $$2 = sprintf("%.5f", $$2 - 5); moved++ } \
+	{ print } END { exit moved != 1 }'
 
+handoff-ocv-fault: $(HANDOFF_DIR)/comp_slice.v $(HANDOFF_DIR)/comp_slice.lef $(HANDOFF_DIR)/comp_slice_func_ss.lib \
+		$(HANDOFF_WORK)/model_arrivals_func_ss.txt $(HANDOFF_WORK)/derates_func_ss.txt
+	rm -rf $(HANDOFF_FAULT)/ocv
+	mkdir -p $(HANDOFF_FAULT)/ocv
+	ln -s $(abspath $(HANDOFF_DIR)/comp_slice.v) $(abspath $(HANDOFF_DIR)/comp_slice.lef) $(HANDOFF_FAULT)/ocv/
+	$(HANDOFF_SHORTEN) arc=setup_rising $(HANDOFF_DIR)/comp_slice_func_ss.lib > $(HANDOFF_FAULT)/ocv/comp_slice_func_ss.lib
+	$(HANDOFF_SHORTEN) arc=hold_rising $(HANDOFF_DIR)/comp_slice_func_ss_early.lib > $(HANDOFF_FAULT)/ocv/comp_slice_func_ss_early.lib
+	@diff $(HANDOFF_DIR)/comp_slice_func_ss.lib $(HANDOFF_FAULT)/ocv/comp_slice_func_ss.lib || true
+	@diff $(HANDOFF_DIR)/comp_slice_func_ss_early.lib $(HANDOFF_FAULT)/ocv/comp_slice_func_ss_early.lib || true
+	@if HANDOFF_CHECK_DIR=$(HANDOFF_FAULT)/ocv HANDOFF_CHECK_REFERENCE=$(HANDOFF_CHECK_REFERENCE) HANDOFF_MODE=func HANDOFF_CORNER=ss \
+		$(HANDOFF_RUN) scripts/check_handoff_models.tcl > $(HANDOFF_FAULT)/ocv/check.log 2>&1; then \
+		cat $(HANDOFF_FAULT)/ocv/check.log; echo "FAIL: handoff-ocv-fault: the model check passed with shortened setup and hold"; exit 1; fi
+	@grep -q "^FAIL: cmd_valid setup rise: model" $(HANDOFF_FAULT)/ocv/check.log && grep -q "^FAIL: cmd_valid hold rise: model" $(HANDOFF_FAULT)/ocv/check.log || \
+		{ cat $(HANDOFF_FAULT)/ocv/check.log; echo "FAIL: handoff-ocv-fault: the model check failed, but not on the setup and hold of cmd_valid"; exit 1; }
+	@echo "handoff-ocv-fault: the model check failed as expected:"; grep "cmd_valid\|FAIL" $(HANDOFF_FAULT)/ocv/check.log
+
+# Measure the block's own derated timing against each timing model
 handoff-derates: $(HANDOFF_DERATES)
 
 $(HANDOFF_WORK)/derates_%.txt: $(HANDOFF_WORK)/database.sum $(HANDOFF_TIMING_INPUTS) $(HANDOFF_DIR)/comp_slice_%.lib \

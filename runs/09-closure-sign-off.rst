@@ -111,7 +111,7 @@ Other figures of the second pass's report (build/signoff/full/report.json); the 
     clock_latency_ns 0.2705, clock_skew_ns 0.0501, port_skew_ns 0.0258, clock_slew_ps 31.9
     power_mw 66.10, macro_power_mw 34.51, ir_drop_pct 1.437, drc_violations 0, router_violations 0
 
-The drop was 9.26 mV (1.32%) on VDD and 10.06 mV (1.44%) on VSS, both worst at the odd clip bank ``u_clip_p0`` (106.0, 23.3), where the narrow clip column is crossed by the fewest M7 straps. Run 07's worst was 28.5 mV (4.07%) on VDD at ``u_color_c0_p1``. DRC judged 56 of the die's 276 windows and found nothing beyond the 17 rules that stock blocks break too (23,718 markers).
+The drop was 9.26 mV (1.32%) on VDD and 10.06 mV (1.44%) on VSS, both worst at the even clip bank ``u_clip_p0`` (106.0, 23.3), where the narrow clip column is crossed by the fewest M7 straps. Run 07's worst was 28.5 mV (4.07%) on VDD at ``u_color_c0_p1``. DRC judged 56 of the die's 276 windows and found nothing beyond the 17 rules that stock blocks break too (23,718 markers).
 
 Own checks, from the same ``make signoff``:
 

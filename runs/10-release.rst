@@ -115,6 +115,69 @@ The timing and model checks passed in the same way for ``func`` FF, ``shift`` SS
     VDD worst drop 6.86 mV, 0.981% of 0.70 V, at u_clip_p0.clip_bank.u_sram.u_macro (106.0240, 23.3280)
     VSS worst drop 7.47 mV, 1.067% of 0.70 V, at u_clip_p0.clip_bank.u_sram.u_macro (106.0240, 22.9440)
 
+Figures for the top
+-------------------
+
+The integration notes and the hand-off guide give the top figures that the lines below come from. They were read afterwards from this run's logs and reports, and no session was run again for them. The hand-off SDC step printed the mean clock arrival and the reference register's arrivals, and the pin check the models' clock tree paths (build/make_handoff.log):
+
+.. code-block:: text
+
+    handoff: comp_slice_func.sdc read with the tree built, mean clock arrival 270.5 ps, budgets against u_pix_queue.entry0[130]$_DFFE_PP_/CLK
+    handoff: budgets of comp_slice_func.sdc at SS count from u_pix_queue.entry0[130]$_DFFE_PP_/CLK, clock arrival 250.390 ps early, 290.685 ps late
+    handoff: comp_slice_func.sdc read with the tree built, mean clock arrival 169.4 ps, budgets against u_stack_ctrl.written0[197]$_SDFF_PN0_/CLK
+    handoff: budgets of comp_slice_func.sdc at FF count from u_stack_ctrl.written0[197]$_SDFF_PN0_/CLK, clock arrival 156.895 ps early, 181.995 ps late
+    PASS: comp_slice_func_ss.lib gives the insertion delay on clk (212.11246 to 274.35693 ps)
+    PASS: comp_slice_func_ff.lib gives the insertion delay on clk (138.22456 to 188.78996 ps)
+
+The ``shift`` sessions printed the same arrivals and clock tree paths. The sign-off report (build/signoff/full/report.json) gives the mean arrival at both corners and the least output hold slack, here as item name and text and as figures:
+
+.. code-block:: text
+
+    port_skew/func/SS/clk: 0.024794 ns (at most 0.042085), u_stack_ctrl.snapshot1[18]$_SDFFE_PN0P_/CLK at 0.2953, mean 0.2705; 0 of 555 port registers over
+    port_skew/func/FF/clk: 0.02524 ns (at most 0.042085), u_stack_ctrl.snapshot1[18]$_SDFFE_PN0P_/CLK at 0.1947, mean 0.1694; 0 of 555 port registers over
+    output_hold/func/SS: 0.10511 ns (at least 0), u_drain.out_beat[69]$_DFFE_PP_/QN to tile_data[69]
+    output_hold/func/FF: 0.054316 ns (at least 0), u_drain.out_beat[69]$_DFFE_PP_/QN to tile_data[69]
+    clock_arrival_clk_func_SS_ns 0.27053812904152896, clock_arrival_clk_func_FF_ns 0.16944257120275902
+
+The gaps of the integration notes are the mean less the early arrival (20.1 ps at SS, 12.5 ps at FF) and the late arrival less the mean (20.2 ps and 12.6 ps). The 20.2 ps is taken against the mean as the log rounds it. Against the report's 270.538 ps it is 20.147 ps, so the notes overstate it by less than 0.1 ps, which is on the safe side for the top. The output hold slack less the first gap gives 85.0 ps at SS and 41.8 ps at FF.
+
+The worst slack of each port group comes from the sign-off command's timing data (build/signoff/full/timing/func/SS/sta.tsv and FF/sta.tsv, with the corner put in front and tabs shown as spaces). Setup is worst at SS and hold at FF in every group:
+
+.. code-block:: text
+
+    SS  slack max output setup 1 0.075952 cmd_ready u_reset_sync.sync_stage2$_DFF_P_/QN
+    SS  slack max output setup 1 0.094287 pix_ready u_reset_sync.sync_stage2$_DFF_P_/QN
+    SS  slack max output setup 1 0.142921 tile_valid u_reset_sync.sync_stage2$_DFF_P_/QN
+    SS  slack max setup 0 0.028247 u_drain.out_beat[42]$_DFFE_PP_/D tile_ready
+    FF  slack min hold 0 0.007437 u_pix_queue.tail$_SDFFE_PN0P_/D pix_valid
+    FF  slack min hold 0 0.011120 u_cmd_queue.input_data[1]$_DFFE_PP_/D cmd_data[1]
+    FF  slack min hold 0 0.016713 u_drain.spare_count[0]$_SDFF_PN0_/D tile_ready
+    FF  slack min output hold 1 0.054316 tile_data[69] u_drain.out_beat[69]$_DFFE_PP_/QN
+
+The earliest and latest clock-to-output of ``tile_valid`` come from the Liberty step's record (build/handoff_work/model_arrivals_func_ss.txt):
+
+.. code-block:: text
+
+    # Clock-to-output of comp_slice at SS in func without derates or external load, ps: port edge earliest latest
+    tile_valid rise 420.982 533.041
+
+The margins of the hand-off guide's OCV table come from ``make handoff-derates`` on this run's views (build/handoff_work/logs/derates_func_ss.log and derates_func_ff.log):
+
+.. code-block:: text
+
+    handoff_derates: SS func: inputs cmd_* (65 ports, 41 timed) left out: setup +18.8 ps (cmd_data[28] fall, -62.6 derated, -81.4 model), derates alone +18.8 ps; hold +19.2 ps (cmd_data[28] fall, 139.4 derated, 120.2 model), derates alone +19.2 ps
+    handoff_derates: SS func: inputs pix_* (161 ports, 161 timed) left out: setup +22.2 ps (pix_valid fall, 50.1 derated, 28.0 model), derates alone +22.2 ps; hold +20.5 ps (pix_data[21] fall, 121.5 derated, 101.0 model), derates alone +20.5 ps
+    handoff_derates: SS func: inputs tile_* (1 ports, 1 timed) left out: setup +30.1 ps (tile_ready fall, 175.2 derated, 145.1 model), derates alone +30.1 ps; hold +20.1 ps (tile_ready fall, 146.5 derated, 126.5 model), derates alone +20.1 ps
+    handoff_derates: SS func: inputs other (26 ports, 25 timed) left out: setup +19.8 ps (scan_in[3] fall, -37.2 derated, -57.1 model), derates alone +19.8 ps; hold +20.4 ps (scan_in[3] fall, 121.1 derated, 100.7 model), derates alone +20.4 ps
+    handoff_derates: FF func: inputs cmd_* (65 ports, 41 timed) left out: setup +11.3 ps (cmd_data[33] fall, -75.3 derated, -86.6 model), derates alone +11.3 ps; hold +11.6 ps (cmd_data[28] fall, 121.2 derated, 109.6 model), derates alone +11.6 ps
+    handoff_derates: FF func: inputs pix_* (161 ports, 161 timed) left out: setup +12.8 ps (pix_valid fall, -2.3 derated, -15.1 model), derates alone +12.8 ps; hold +12.4 ps (pix_data[21] fall, 119.1 derated, 106.7 model), derates alone +12.4 ps
+    handoff_derates: FF func: inputs tile_* (1 ports, 1 timed) left out: setup +18.8 ps (tile_ready rise, 85.3 derated, 66.5 model), derates alone +18.8 ps; hold +13.0 ps (tile_ready rise, 119.4 derated, 106.4 model), derates alone +13.0 ps
+    handoff_derates: FF func: inputs other (26 ports, 25 timed) left out: setup +12.3 ps (scan_in[3] fall, -55.7 derated, -68.0 model), derates alone +12.3 ps; hold +12.7 ps (scan_in[3] fall, 108.5 derated, 95.8 model), derates alone +12.7 ps
+    handoff_derates: SS shift: inputs other (26 ports, 26 timed) left out: setup +150.7 ps (scan_en fall, 2762.9 derated, 2612.3 model), ...
+    handoff_derates: FF shift: inputs other (26 ports, 26 timed) left out: setup +109.7 ps (scan_en fall, 2029.4 derated, 1919.7 model), ...
+
+The ``cmd_data[28]`` line shows why these figures are margins to add and not a check derate on the model. Its setup time is negative, and the block's own OCV raises it from -81.4 ps to -62.6 ps, while a late check derate of 1.2 would lower it to -97.7 ps.
+
 Release check
 -------------
 
@@ -141,4 +204,4 @@ After the release check, ``signoff run signoff/comp_slice.toml --only drc --seed
     drc_windows: drc_seed12: 56 windows, 186 distinct so far
     drc_windows: 186 distinct windows drawn in 13 runs
 
-Not run or not checked: the DRC deck on the 90 windows that no draw reached; a top-level tool reading the hand-off views; LVS of the LVS netlist against the GDS device by device, since the kit has no LVS deck; the plan's M6 trunk, which is not built.
+Not run or not checked: the DRC deck on the 90 windows that no draw reached; a top-level tool reading the hand-off views; the block placed at a top in R0 or MX, so neither orientation's placement grid has been tested; LVS of the LVS netlist against the GDS device by device, since the kit has no LVS deck; the plan's M6 trunk, which is not built.

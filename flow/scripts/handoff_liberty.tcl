@@ -60,9 +60,139 @@ foreach {name type} {VDD primary_power VSS primary_ground} {
     set supply "    pg_pin(\"$name\") \{\n      voltage_name : $name;\n      pg_type : $type;\n    \}\n"
     set text [string map [list $plain $supply] $text]
 }
+
+# Measure the setup and hold time of every input, with the derates and without them
+# write_timing_model drops the derates of the constraints, so its setup and hold arcs leave out
+# the block's OCV. A setup time counts from the clk port as the period less the input's arrival
+# and slack, a hold time as the arrival less the slack. The clock uncertainty is set to 0,
+# because the model's arcs leave it out and the top adds its own.
+set clock [lindex [all_clocks] 0]
+set period [get_property $clock period]
+set clock_ports [get_full_name [get_property $clock sources]]
+set_clock_uncertainty -setup 0 $clock
+set_clock_uncertainty -hold 0 $clock
+set input_names {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} {
+        lappend input_names [get_full_name $port]
+    }
+}
+
+proc measure_inputs {names period} {
+    set figures {}
+    sta::worst_slack_cmd max
+    foreach name $names {
+        foreach edge {rise fall} {
+            set ends [find_timing_paths -${edge}_from [get_ports $name] -path_delay min_max \
+                -group_path_count 1 -endpoint_path_count 1]
+            foreach end $ends {
+                if {[$end is_output_delay]} {
+                    error "$name reaches an output, for which the model has no check"
+                }
+                set arrival [get_property [lindex [get_property $end points] 0] arrival]
+                set slack [get_property $end slack]
+                if {[$end min_max] eq "max"} {
+                    set figure setup
+                    set value [expr {$period - $arrival - $slack}]
+                } else {
+                    set figure hold
+                    set value [expr {$arrival - $slack}]
+                }
+                if {![dict exists $figures $name $figure $edge] || $value > [dict get $figures $name $figure $edge]} {
+                    dict set figures $name $figure $edge $value
+                }
+            }
+        }
+    }
+    return $figures
+}
+
+set derated_times [measure_inputs $input_names $period]
+unset_timing_derate
+set plain_times [measure_inputs $input_names $period]
+puts "handoff: measured setup and hold of [dict size $derated_times] inputs with the derates and [dict size $plain_times] without"
+
+# Add each input's OCV to its setup and hold arcs
+# Each arc grows by its own pin's margin, the derated time less the plain one, so the top reads
+# the model without a derate of its own on it. The plain time must match the arc first, to show
+# that both measure the same thing. Both models are written from this text, so they carry the
+# same setup and hold arcs.
+set tolerance 0.5
+set written {}
+set pin ""
+set type ""
+set edge ""
+set margins {}
+foreach line [split $text \n] {
+    if {[regexp {^    pin\("([^"]+)"\) \{$} $line -> pin]} {
+        set type ""
+    }
+    if {[regexp {^\s+timing\(\) \{$} $line]} {
+        set type ""
+        set edge ""
+    }
+    regexp {^\s+timing_type : (\w+);$} $line -> type
+    regexp {^\s+(rise|fall)_constraint\(} $line -> edge
+    if {$type in {setup_rising hold_rising} && [regexp {^(\s+values\(")([^"]+)("\);)$} $line -> head values tail]} {
+        set figure [expr {$type eq "setup_rising" ? "setup" : "hold"}]
+        if {$edge eq ""} {
+            error "$model gives $pin a $figure table outside a rise or fall constraint"
+        }
+        if {[llength [split $values ,]] != 1} {
+            error "$model gives $pin a $figure $edge table of more than one value"
+        }
+        if {![dict exists $plain_times $pin $figure $edge] || ![dict exists $derated_times $pin $figure $edge]} {
+            error "$model gives $pin a $figure $edge arc that the block does not time"
+        }
+        set before [dict get $plain_times $pin $figure $edge]
+        if {abs($values - $before) > $tolerance} {
+            error [format "%s gives %s %s %s as %.3f ps, the block without derates %.3f ps" $model $pin $figure $edge $values $before]
+        }
+        set margin [expr {[dict get $derated_times $pin $figure $edge] - $before}]
+        if {$margin < 0} {
+            error [format "%s %s %s is %.3f ps shorter with the derates" $pin $figure $edge [expr {-$margin}]]
+        }
+        dict set margins $pin $figure $edge $margin
+        set line "$head[format %.5f [expr {$values + $margin}]]$tail"
+    }
+    lappend written $line
+}
+dict for {name figures} $derated_times {
+    dict for {figure edges} $figures {
+        foreach edge [dict keys $edges] {
+            if {![dict exists $margins $name $figure $edge]} {
+                error "the block times $name $figure $edge, but $model has no arc for it"
+            }
+        }
+    }
+}
+set text [join $written \n]
+
+# Report the largest margin of each group
+dict for {name figures} $margins {
+    set group other
+    foreach pattern {cmd_* pix_* tile_*} {
+        if {[string match $pattern $name]} {
+            set group $pattern
+            break
+        }
+    }
+    incr group_pins($group)
+    dict for {figure edges} $figures {
+        lappend group_margins($group,$figure) {*}[dict values $edges]
+    }
+}
+foreach group {cmd_* pix_* tile_* other} {
+    if {![info exists group_pins($group)]} {
+        continue
+    }
+    puts [format "handoff: OCV added to the arcs of inputs %s (%d pins), setup up to %.1f ps, hold up to %.1f ps" $group \
+        $group_pins($group) [tcl::mathfunc::max {*}$group_margins($group,setup)] [tcl::mathfunc::max {*}$group_margins($group,hold)]]
+}
+
 # Measure the earliest and latest clock-to-output of every output
 # write_timing_model gives each output one arc, from its latest path, and the top would time
-# hold with it too. Both are taken without derates, as the model's arcs are.
+# hold with it too. Both are taken without derates, as the model's clock-to-output arcs are.
 unset_timing_derate
 sta::worst_slack_cmd max
 set arrivals {}

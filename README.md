@@ -20,6 +20,7 @@
 | Hold at SS and FF, extracted | no violation, 5 ps kept inside the block | +24.7 ps at SS, +14.2 ps at TT, +7.4 ps at FF | run 10 (slack) |
 | Clock insertion delay | at most 350 ps at SS to every sink | 263.2 to 318.6 ps at flops, 277.4 to 300.1 ps at SRAM clock pins, 132.9 to 136.1 ps at clock gates | run 10, final stage's report and `make check-insertion` |
 | Clock slew and port skew | 60 ps at TT; port registers within 30 ps of the mean | pass; clock slew 31.9 ps, port skew 25.8 ps, clock skew 50.1 ps | run 10 (clocks) |
+| Port budgets | input and output delay of 460 ps (`cmd_`), 380 ps (`pix_`) and 340 ps (`tile_`) from the mean clock arrival | worst setup slack at SS and hold slack at FF: `cmd_` +75.9 and +11.1 ps, `pix_` +94.3 and +7.4 ps, `tile_` +28.2 and +16.7 ps. Open: the constraints count the budgets from a register 20.2 ps (SS) and 12.6 ps (FF) after the mean for setup and 20.1 ps and 12.5 ps before it for hold, so writeback is left 319.8 ps of its 340 ps at SS | run 10 (slack), hand-off SDC step |
 | SLVT share | at most 35% of cells | 13.9% of 57,992 cells | run 10, `make check-vt` |
 | Outline | 2:1 rectangle at 54% starting utilization | die 227.88 x 113.94 um (25,965 um2), 54.0% at floorplan, 58.3% final | run 10 (goals), `make check-floorplan` |
 | Scan | 24 chains of at most 600 flops | 24 chains of 287 to 291 flops, all 6,957 scan flops shift correctly | run 10, `make check-floorplan`, `make scan-shift` |
@@ -42,7 +43,8 @@ Open, with figures in doc/release.rst:
 - The clock tree is OpenROAD's H-tree, not the planned M6 trunk with M7 drops (the specification, section Clock tree, gives the reason). The worst setup paths lose about 44 ps to skew inside lane 1's gated subtree, more than the plan's 30 ps, and meet with +7.8 ps.
 - DRC is judged by the sign-off command on 56 of the die's 276 windows. Twelve further draws with `--seed` found no rule beyond the stock classes and brought the windows checked to 186; the other 90 have not been checked.
 - A tile's first fill issues two edges after its TILE_START (DR-05 asks for the next cycle); the bench checks the stated cycles plus two.
-- No top-level tool has read the views. The timing models' setup and hold arcs leave out the block's own OCV (up to 30.1 ps of setup at SS), and the SRAM timing and power are estimates from typical-only views.
+- No top-level tool has read the views. The timing models' setup and hold arcs leave out the block's own OCV (up to 30.1 ps of setup at SS), which the top adds as margin on its paths into the block, and the SRAM timing and power are estimates from typical-only views.
+- The port budgets count from a register whose clock arrives 20.2 ps after the mean at SS (12.6 ps at FF) for setup and 20.1 ps before it (12.5 ps) for hold. Writeback is therefore left 319.8 ps of its 340 ps, and outputs may change 20.1 ps before the mean. Run 10's output slack covers the gap, but no check holds a later database to it.
 - The post-CTS stage is not bit-repeatable at 8 threads (two hold buffers flipped between runs 09 and 10); every database from global routing on was the same.
 
 ## Using the repository
