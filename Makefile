@@ -12,6 +12,7 @@ include model/model.mk
 include flow/flow.mk
 include flow/handoff.mk
 include tests/netlist/netlist.mk
+include eco/eco1/eco1.mk
 
 .PHONY: help cases unit unit-model unit-mul unit-lane signoff-function signoff-early ci
 .PHONY: signoff signoff-tool signoff-own check-insertion check-vt check-vt-fault ir-estimate
@@ -70,14 +71,23 @@ check-vt: $(FINAL_DB)
 check-vt-fault:
 	! COUNT_INPUT=tests/cases/slvt_heavy.v $(OPENROAD_RUN) flow/scripts/count_cells.tcl
 
-# Full sign-off: the flow to GDS, every check of the sign-off command, then the own scripts
+# Full sign-off: the flow to GDS, every check of the sign-off command and the own scripts,
+# then the same for the database of ECO 1
 OWN_CHECKS := scan-shift reset-four-state check-slices check-floorplan check-insertion check-vt
 signoff: gds
 	@start=$$SECONDS; \
 	tool=0; $(MAKE) --no-print-directory signoff-tool || tool=$$?; \
 	own=0; $(MAKE) --no-print-directory -k signoff-own || own=$$?; \
-	echo "signoff: sign-off command exit $$tool, own checks exit $$own, $$((SECONDS - start)) s"; \
-	test $$tool -eq 0 -a $$own -eq 0
+	echo "signoff: release 1.0: sign-off command exit $$tool, own checks exit $$own, $$((SECONDS - start)) s"; \
+	start=$$SECONDS; \
+	eco=0; $(MAKE) --no-print-directory eco1-gds eco1-design eco1-synth || eco=$$?; \
+	eco_tool=0; eco_own=0; \
+	if [ $$eco -eq 0 ]; then \
+		$(MAKE) --no-print-directory eco1-signoff-tool || eco_tool=$$?; \
+		$(MAKE) --no-print-directory -k eco1-signoff-own || eco_own=$$?; \
+	fi; \
+	echo "signoff: ECO 1: build exit $$eco, sign-off command exit $$eco_tool, own checks exit $$eco_own, $$((SECONDS - start)) s"; \
+	test $$tool -eq 0 -a $$own -eq 0 -a $$eco -eq 0 -a $$eco_tool -eq 0 -a $$eco_own -eq 0
 
 signoff-tool:
 	@mkdir -p build/signoff

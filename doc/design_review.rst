@@ -4,7 +4,7 @@ Design review
 
 The plan of the compositor slice was reviewed against the requirements before design work began, and reviewed a second time after its first fixes. Each finding below is a case that fails under the plan as it stood, with the fix that the specification now holds and the test or run that covers it. No requirement was eased.
 
-Bench runs are named by their plusargs (``+case=review``), and the reset runs are the four runs with ``+test=reset_*``. The specification lists every run under Verification. ``context_ownership`` and ``bank_pipeline`` are the Murphi models run by ``make model``. Run records are named by their titles. An entry marked planned does not exist yet and has not been run. The rows L-01 to L-08 are faults that the layout runs found in the implementation of the plan, each with the run that first showed it, H-01 to H-04 are faults of the hand-off views, H-05 to H-12 faults of the flow's stops, the views and the integration figures found before the release, and H-13 to H-17 faults of the release 1.0 documents found after the views went to the top.
+Bench runs are named by their plusargs (``+case=review``), and the reset runs are the four runs with ``+test=reset_*``. The specification lists every run under Verification. ``context_ownership``, ``bank_pipeline`` and ``tile_boundary`` are the Murphi models run by ``make model``. Run records are named by their titles. An entry marked planned does not exist yet and has not been run. The rows L-01 to L-08 are faults that the layout runs found in the implementation of the plan, each with the run that first showed it, H-01 to H-04 are faults of the hand-off views, H-05 to H-12 faults of the flow's stops, the views and the integration figures found before the release, and H-13 to H-17 faults of the release 1.0 documents found after the views went to the top. E1-01 to E1-12 are the review of ECO 1, which reviewed the RTL patch against the requirements and the specification's sections Sequencer control and Phase rule, with the clear-against-read cases at TILE_START.
 
 .. list-table::
    :header-rows: 1
@@ -245,3 +245,63 @@ Bench runs are named by their plusargs (``+case=review``), and the reset runs ar
      - minor
      - Each statement is corrected, and the orientation rule of the integration notes names the port groups of each edge.
      - scripts/check_floorplan.tcl (pin sides by prefix), the abstract of run 10 (pin directions by edge), the clip write enables of the bank sequencer
+   * - E1-01
+     - A TILE_START that arrives with a tile open. The open layers' pops and the END_TILE are handed while the TILE_START holds the head, so the END_TILE can wait in the slot while the new tile's first command is handed.
+     - none
+     - Correct as patched: the offer takes the slot first while it holds an operation, so the first command cannot overtake the END_TILE, and the TILE_START's clear touches only the new context's bits.
+     - ``+case=review`` and the random cases (TILE_START with a tile open), with the SRAM models filled with an address-unique pattern
+   * - E1-02
+     - A TILE_START that waits for a context. The context's last beat is accepted at edge D, the TILE_START executes at D + 1, and the layer clear, the clear color copy and the first command's activation all land at D + 2.
+     - none
+     - Correct as patched: the first read enters pipeline entry 0 at D + 3 or later and samples its written bits after the clear.
+     - The first-fill check in every run of the ECO 1 testbench (``+case=workload`` measures 15 such TILE_STARTs, ``+ready=boundary`` runs more), ``tile_boundary`` model
+   * - E1-03
+     - PUSH_CLIP as the first command of a tile. It becomes active at T + 1, its level clear lands at T + 2 and its first read captures its bits at T + 3. TILE_START does not clear the shared clip bits.
+     - none
+     - Correct as patched: the clear still precedes the first capture by one edge, as before the change.
+     - ``+case=clip`` and ``+case=review`` (clips pushed first in a tile), ``bank_pipeline``
+   * - E1-04
+     - PUSH_LAYER as the first command, and one-cycle operations back to back. Without the bubble, two pushes can become active on consecutive edges, so their clears are registered on consecutive edges.
+     - none
+     - Correct as patched: each edge still carries one clear, applied after the previous operation's last capture.
+     - ``+case=overflow`` and ``+case=modes`` (stacked PUSH_LAYER and PUSH_CLIP), ``tile_boundary`` model
+   * - E1-05
+     - A reset that takes effect at the edge at which TILE_START executes, or at one of the two edges after it.
+     - none
+     - Correct as patched: every register that the bypass loads is cleared by the synchronous reset, and the context state is reached through the clock gate's reset input.
+     - The four reset runs of the ECO 1 testbench, ``make reset-four-state`` on the ECO database
+   * - E1-06
+     - The written-bit sampling rule against the first read: an operation must still become active only at or after the edge at which the one before it issues its last read, or its read sees a clear too early or too late.
+     - none
+     - Correct as patched: ``op_take`` keeps the sequencer's own condition, and the first read is substituted at T + 3, after the clear color copy at T + 1.
+     - ``tile_boundary`` model (first operation one edge after TILE_START, and its broken copy one edge earlier)
+   * - E1-07
+     - The slot and the offer could hold one operation twice, or lose one, if the stack controller handed an operation while the slot still held another.
+     - none
+     - Correct as patched, because every hand needs an empty slot. The specification now states that condition.
+     - Specification, section Sequencer control; every bench run checks every tile beat against the model
+   * - E1-08
+     - A reader of the slot registers inside the stack controller that means the operation just taken would see the previous operation in every cycle that bypasses the slot.
+     - none
+     - No such reader exists: ``op_take`` and the slot registers are read only by the slot's own logic and the offer.
+     - RTL patch as reviewed
+   * - E1-09
+     - A combinational loop through the offer, and the new path from the command queue's head through the hand decode and ``layer_mode`` into the sequencer's active-operation registers.
+     - none
+     - No loop, because the hand never depends on ``op_take``. The new path is timed at SS.
+     - Sign-off timing of the ECO 1 database (the ECO stage's log reports the paths through the new cells)
+   * - E1-10
+     - The specification's first-command timing held only when the slot is empty and the sequencer has finished the tile before, which it did not say. A figure taken from a long fill before the TILE_START would read 63 edges.
+     - minor
+     - The specification states the condition, and the testbench measures the figure only where a TILE_START waits for a context.
+     - Specification, section Sequencer control; the first-fill check of the ECO 1 testbench
+   * - E1-11
+     - The specification's sampling rule numbers the read's edges from the SRAM's edge 0 and uses issue both as an edge and as a cycle.
+     - minor
+     - Left as written for release 1.0's sections. The new rows count edges to the cycle of the first read and say so.
+     - Specification, sections Edges of one operation and Sequencer control
+   * - E1-12
+     - The timing table compared END_TILE with the next command, which is normally a TILE_START that never becomes active in the sequencer, and a one-cycle END_TILE needs no layer left to pop.
+     - minor
+     - The table's second row is PUSH_LAYER followed by a waiting command, and the text names an END_TILE with no layer left. The clear color, the policy and the status enable are copied at TILE_START, as DR-08 states.
+     - Specification, section Sequencer control

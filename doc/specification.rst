@@ -605,7 +605,27 @@ The bit of the word that an operation writes is set at edge 0 of its read. A cle
 
 Note that the bank pipeline model of the section Model checking clears a PUSH_CLIP's level when its first group issues, and the RTL clears it earlier, when the PUSH_CLIP becomes active. The two are equivalent. An operation becomes active only at or after the edge at which the one before it issues its last read. That read captures its written bits no later than the edge at which the clear is applied, and a capture takes the bits as they stood before its edge, so the read never sees the clear.
 
-PUSH_LAYER and END_TILE each take one sequencer cycle, and such a one-cycle operation is followed by one bubble. A tile's first fill issues two edges after its TILE_START executes.
+The stack controller hands each command from the head of the command queue to a one-entry operation slot, and the sequencer takes the operation from the slot when its active operation ends. From release 1.1 (ECO 1), an operation that the sequencer can take in the cycle in which it is handed goes straight to the sequencer and skips the slot. The sequencer can take it when no operation waits in the slot and the sequencer is idle or its active operation ends in that cycle.
+
+A TILE_START executes at the edge at which it leaves the head of the queue. Its context must be free in the cycle before that edge. A TILE_START that waits for a context therefore executes at the edge after the one at which that context's beat with tile_last is accepted. When the slot is empty and the sequencer has nothing left of the tile before, the tile's first command is handed in the cycle after TILE_START executes and becomes active at the next edge. A first FILL then issues its first read in the cycle that begins one edge after its TILE_START executes, or one cycle later when its group's parity does not match the phase (section Phase rule). A PUSH_LAYER, and an END_TILE with no layer left to pop, takes one sequencer cycle, and a command waiting at the head becomes active at the edge after it. An operation is handed only when the slot is empty, so the slot and the sequencer never take the same operation.
+
+Release 1.0 passed every operation through the slot. There, a tile's first command became active two edges after its TILE_START executed, and each one-cycle operation was followed by one bubble.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Edges, phase waits left out
+     - Release 1.0
+     - Release 1.1
+   * - TILE_START executes to the cycle of its first FILL's first read
+     - 2
+     - 1
+   * - PUSH_LAYER active to the next command active, with that command waiting at the head
+     - 2
+     - 1
+
+The testbench prints the first row as ``FIGURE tile_start_to_fill_edges``. It measures the row at the ports, where a TILE_START waits for a context (interface description, section Throughput).
 
 END_TILE places an end token in the control pipeline behind the last read of its pops. The token moves down the pipeline like a read, and the context becomes full at the edge at which it reaches the write slot, which is the edge of the tile's last write.
 
@@ -674,6 +694,15 @@ Each of the two contexts is in one of four states.
      - when the beat with tile_last is accepted
 
 A TILE_START waits until a context is free. END_TILE retires as soon as its pops have issued, without waiting for their writes, so the next tile starts on the other context without a gap. Contexts are taken and drained in strict alternation.
+
+Short tiles
+-----------
+
+A stream of tiles that each hold one FILL of 64 groups, with ``pix_valid`` and ``tile_ready`` held high, shows the cost of a tile boundary. At two lanes a fill reads its 64 groups in the even cycles of 128. The drain of the previous tile takes 64 cycles and ends while the fill streams, so the next TILE_START has executed before the fill ends and waits for nothing. END_TILE is active in the odd cycle after the last read, and the next FILL becomes active at the edge after it, in an even cycle, and reads at once. A tile then takes 128 cycles, which is 1.0 pixel per lane per cycle. In release 1.0 the bubble after END_TILE moved the next FILL into an odd cycle, where it waited for the phase, so a tile took 130 cycles and the stream ran at 128 / 130 = 0.985 pixel per lane per cycle.
+
+At four lanes the fill takes 64 cycles, less than the end token's nine edges and the drain's 64 reads together, so the stream is bound by the drain. A TILE_START then waits for its context in every second tile, and the release 1.1 schedule saves cycles only in those tiles, which brings the stream from 0.871 to 0.884 pixel per lane per cycle (section Testbench).
+
+The testbench measures the stream in the workload run as ``FIGURE short_tile_pixels_per_lane_cycle``, and it must be at least 1.0 at two lanes from release 1.1.
 
 The drain reads groups 0 to 63 of layer 0 of the full context, one per cycle, from banks that nobody writes. A 2:1 select by parity picks between the draining context's two banks (the context is fixed for the whole drain), and the drain substitutes unwritten words with the context's own layer-0 bits and clear color. The beats go through a skid buffer of four beats, whose output register drives ``tile_data``, ``tile_index``, ``tile_status`` and ``tile_last``. Each entry carries its tile index and flags. The drain issues a read only when the buffer has room for it and for every read still in flight, so ``tile_ready`` can fall in any cycle. The beat formats are given in the interface description.
 
@@ -1124,6 +1153,37 @@ Every reset in these runs holds ``rst_n`` low for exactly the minimum reset leng
 
 Two checks are weaker than their rules, because the pixel queue takes beats ahead of their command. The fill rate is timed from the ninth beat of a run of full-tile fills to its end. The rule that END_TILE retires at once (design review DR-05) is checked as the pixel-port stall between full-tile spans, against the rule given under Throughput in the interface description.
 
+Release 1.1 (ECO 1) changes the testbench by a patch of its own, which the build applies to a copy together with the RTL patch. The workload case then ends with two streams of short tiles. The first holds 20 tiles of one FILL of 64 groups, and the workload run prints ``FIGURE short_tile_pixels_per_lane_cycle`` from it: the pixels accepted per lane per cycle from beat 32 of the fifth tile to beat 32 of the last. It must be at least 1.0 at two lanes and is only printed at four lanes. A run that holds a single fill of 64 groups is left out of ``fill_pixels_per_lane_cycle``. The second stream holds 16 tiles of one FILL of two to five groups, so each TILE_START waits for the drain with two beats of its fill in the pixel queue.
+
+Every run checks such a TILE_START against the rule under Throughput in the interface description. F is the edge at which the tile two before ends with its ``tile_last`` beat. The condition that the block has no other command to finish cannot be seen at the ports, so an instance is measured only when the TILE_START and the second beat of its fill were accepted at least the stated cycles of the commands since the previous span, plus 16 edges, before F. The testbench reads N from the first cycle after F in which ``pix_ready`` is high, with the phase counted from the end of reset. N = 1 with a phase wait and N = 2 without one give the same edge, so it takes the smaller N, and only instances whose phase matches at F + 2 can tell them apart. An instance with N above 1 fails the run. Every run that measures one prints the count and ``FIGURE tile_start_to_fill_edges`` (the largest N), and the workload run fails if it measures none. A pixel stall behind a TILE_START that waited for its context is not held to the stated cycles, because that wait is not among them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - RTL
+     - ``LANES``
+     - ``short_tile_pixels_per_lane_cycle``
+     - ``tile_start_to_fill_edges``
+   * - 1.0
+     - 2
+     - 0.9846, a failure of the run
+     - 2, a failure of the run
+   * - 1.0
+     - 4
+     - 0.8711
+     - 2, a failure of the run
+   * - 1.1
+     - 2
+     - 1.0000
+     - 1
+   * - 1.1
+     - 4
+     - 0.8840
+     - 1
+
+The figures come from the patched testbench on each RTL (``make eco1-bench`` and its four-lane run). On the 1.0 RTL the first-fill check fails the workload, ``+case=review``, ``+case=random_1``, ``+case=random_2`` and the ``+test=reset_fill`` run from ``+case=review``. The ``+case=random_3`` run passes there, because its one instance cannot tell N = 1 from N = 2.
+
 The workload gives these figures. The stall is the time for which ``pix_ready`` stays low at each tile boundary of the workload, between the last full-tile fill of one tile and the first of the next.
 
 .. list-table::
@@ -1167,5 +1227,7 @@ Sign-off's mutants check passes its bar. Four kinds of surviving mutant are know
      - They are idle reads whose data no output uses.
    * - A clip scoreboard compare of entry 6, or of another entry that at two lanes holds only operations issued an odd number of cycles before a read
      - At ``LANES`` = 2 every read issues in an even cycle, so those entries can never match a read. The compare is needed at ``LANES`` = 4.
+
+On the release 1.1 RTL with its patched testbench (ECO 1), the same check caught 27 of 30 mutants over all modules and 18 of 20 in control logic. Its five survivors are of the four kinds above: the context clock gate's reset input, the reset of ``cur_ctx``, ``issue`` stuck at 1 on the color reads, and two clip scoreboard compares that cannot match at two lanes.
 
 Two earlier survivors led to new tiles in ``+case=clip``. A written bit set on the neighbouring group is caught by tiles 0x0610 and 0x0611, which write only even or only odd groups of each layer and clip level. A clip scoreboard that never hits is caught by tile 0x0605, which fills clip spans of one to eight groups at once at every level. That tile needs the pixel beats with no gaps, so the ``+case=clip`` run has ``+gap=0``, because with gaps the fill's read comes after the clip write has landed.

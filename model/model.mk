@@ -4,7 +4,7 @@ MODEL_DIR := model/murphi
 MODEL_BUILD ?= build/murphi
 MODEL_THREADS ?= 2
 MODEL_TIME_LIMIT ?= 300
-MODEL_NAMES := context_ownership bank_pipeline
+MODEL_NAMES := context_ownership bank_pipeline tile_boundary
 MODEL_FAULTS := $(basename $(notdir $(wildcard $(MODEL_DIR)/faults/*.sed)))
 
 RUMUR ?= rumur
@@ -31,8 +31,8 @@ model: model-tools
 	  $(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$$name $(MODEL_BUILD)/$$name.c -lpthread || exit 1; \
 	  echo "model: checking $$name (limit $(MODEL_TIME_LIMIT) s)"; \
 	  start=$$(date +%s); \
-	  timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log; \
-	  status=$$?; \
+	  status=0; \
+	  timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log || status=$$?; \
 	  elapsed=$$(( $$(date +%s) - start )); \
 	  grep -h "states, .* rules fired" $(MODEL_BUILD)/$$name.log; \
 	  grep -h "cover .* hit" $(MODEL_BUILD)/$$name.log; \
@@ -55,8 +55,8 @@ model-faults: model-tools
 	  if cmp -s $(MODEL_DIR)/$$name.m $(MODEL_BUILD)/$$fault.m; then echo "model: $$fault FAIL, edit did not apply"; exit 1; fi; \
 	  $(RUMUR) --threads 1 --deadlock-detection stuck --output $(MODEL_BUILD)/$$fault.c $(MODEL_BUILD)/$$fault.m || exit 1; \
 	  $(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$$fault $(MODEL_BUILD)/$$fault.c -lpthread || exit 1; \
-	  timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$$fault > $(MODEL_BUILD)/$$fault.log; \
-	  status=$$?; \
+	  status=0; \
+	  timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$$fault > $(MODEL_BUILD)/$$fault.log || status=$$?; \
 	  if [ $$status -eq 1 ] && grep -q "error trace for" $(MODEL_BUILD)/$$fault.log; then \
 	    grep -h -A2 "error trace for" $(MODEL_BUILD)/$$fault.log | tail -1; \
 	    echo "model: $$fault PASS, counterexample found"; \

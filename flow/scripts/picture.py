@@ -27,6 +27,9 @@ macro_layer = picture.layer(2, 0)
 cell_layer = picture.layer(3, 0)
 lane_layers = [picture.layer(10 + lane, 0) for lane in range(4)]
 clock_layer = picture.layer(4, 0)
+mark_layer = picture.layer(5, 0)
+mark = globals().get("mark", "")
+marked = 0
 lane_name = re.compile(r"^(.*u_lane[^.]*)\.")
 top = design.top_cell()
 canvas.shapes(die_layer).insert(top.bbox())
@@ -36,7 +39,10 @@ for instance in top.each_inst():
         continue
     name = (instance.property("name") or "").replace("\\", "")
     found = lane_name.match(name)
-    if master.startswith("fakeram"):
+    if mark and name.startswith(mark):
+        layer = mark_layer
+        marked += 1
+    elif master.startswith("fakeram"):
         layer = macro_layer
     elif name.startswith("clkbuf"):
         layer = clock_layer
@@ -49,7 +55,7 @@ for instance in top.each_inst():
 # Render the layers in flat colors
 view = pya.LayoutView()
 view.show_layout(picture, True)
-colors = {1: None, 2: 0x606060, 3: 0xb0b0b0, 4: 0x000000, 10: 0xd62728, 11: 0x1f77b4, 12: 0x2ca02c, 13: 0xff7f0e}
+colors = {1: None, 2: 0x606060, 3: 0xb0b0b0, 4: 0x000000, 5: 0xd400d4, 10: 0xd62728, 11: 0x1f77b4, 12: 0x2ca02c, 13: 0xff7f0e}
 nodes = view.begin_layers()
 while not nodes.at_end():
     node = nodes.current().dup()
@@ -67,4 +73,6 @@ view.set_config("grid-visible", "false")
 view.max_hier()
 view.zoom_fit()
 view.save_image(globals()["png"], 1000, 520)
+if mark:
+    print("picture: %d cells named %s* marked" % (marked, mark))
 print("picture: wrote", globals()["png"])

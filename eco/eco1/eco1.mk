@@ -1,0 +1,135 @@
+# ECO 1: a tile's first command becomes active at the edge after its TILE_START
+
+ECO1_DIR ?= build/eco1
+ECO1_SRC = $(ECO1_DIR)/src
+ECO1_SYNTH = $(ECO1_DIR)/synth.v
+ECO1_FINAL = $(ECO1_DIR)/final
+ECO1_DB = $(ECO1_FINAL)/comp_slice.odb
+ECO1_PATCHES = eco/eco1/rtl.patch eco/eco1/bench.patch
+ECO1_FROZEN = rtl tb tests model design.json
+ECO1_STAMPS = $(ECO1_DIR)/stamps
+
+.PHONY: eco1-src eco1-synth eco1-cones eco1 eco1-gds eco1-design eco1-bench eco1-bench-fault eco1-function eco1-signoff eco1-signoff-tool eco1-signoff-own
+
+eco1-src: $(ECO1_STAMPS)/src.done
+eco1-synth: $(ECO1_SYNTH)
+eco1-cones: $(ECO1_DIR)/cones.tcl
+eco1: $(ECO1_DB)
+eco1-gds: $(ECO1_FINAL)/comp_slice.gds
+eco1-design: $(ECO1_DIR)/design.json
+
+# Stamp the frozen sources and the patches by content
+$(ECO1_STAMPS)/src.sum: FORCE
+	@mkdir -p $(@D)
+	@find $(ECO1_FROZEN) $(ECO1_PATCHES) -type f | LC_ALL=C sort | xargs sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco1: frozen sources or patches changed"; fi
+
+# Copy the frozen sources and apply the patches
+$(ECO1_STAMPS)/src.done: $(ECO1_STAMPS)/src.sum
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r $(ECO1_FROZEN) $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do \
+		echo "eco1: applying $$patch"; \
+		patch -p1 -d $(ECO1_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+# Point the sign-off design description at the patched copy
+# The bench runs from the project's root, so each run is told where the patched cases are.
+$(ECO1_DIR)/design.json: $(ECO1_STAMPS)/src.done
+	python3 -c 'import json, sys; \
+	src = sys.argv[1]; design = json.load(open(src + "/design.json")); \
+	design["files"] = [src + "/" + name for name in design["files"]]; \
+	bench = design["bench"]; \
+	bench["files"] = [src + "/" + name for name in bench["files"]]; \
+	bench["data"] = [src + "/" + name for name in bench["data"]]; \
+	bench["plusargs"] = [args + " +cases=" + src + "/tests/cases" for args in bench["plusargs"]]; \
+	json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO1_SRC) $@
+	@echo "eco1: wrote $@"
+
+# Synthesize the patched RTL with the frozen synthesis settings
+$(ECO1_SYNTH): $(ECO1_STAMPS)/src.done
+	$(MAKE) --no-print-directory synth FLOW_DIR=$(ECO1_DIR)/synth RTL_DIR=$(ECO1_SRC)/rtl
+	cmp -s $(ECO1_DIR)/synth/synth.v $@ || cp $(ECO1_DIR)/synth/synth.v $@
+
+# Write the fan-in cones of the changed registers from the patched netlist
+$(ECO1_DIR)/cones.tcl: $(ECO1_SYNTH) eco/eco1/registers.txt flow/scripts/eco_cones.tcl
+	@mkdir -p $(ECO1_DIR)/logs
+	ECO_NETLIST=$(ECO1_SYNTH) ECO_REGISTERS=eco/eco1/registers.txt ECO_OUTPUT=$@ \
+		bash -o pipefail -c '$(OPENROAD_RUN) flow/scripts/eco_cones.tcl 2>&1 | tee $(ECO1_DIR)/logs/cones.log' || { rm -f $@; exit 1; }
+
+# Apply the cones to the released database, place and route them
+# The stage reads 1.0's final database, so it reruns when that database's stamps change.
+$(ECO1_DIR)/eco.odb: $(ECO1_DIR)/cones.tcl $(FLOW_STAMPS)/final.sum flow/scripts/eco_functional.tcl flow/scripts/route_check.tcl $(FLOW_TCL) | $(FINAL_DIR)/comp_slice.odb
+	@mkdir -p $(ECO1_DIR)/logs
+	@echo "eco1: patching $(FINAL_DIR)/comp_slice.odb"
+	FLOW_DIR=$(ECO1_DIR) ECO_INPUT=$(FINAL_DIR)/comp_slice.odb ECO_SPEF=$(FINAL_DIR)/comp_slice.spef ECO_PATCH=$(ECO1_DIR)/cones.tcl \
+		ECO_PREFIX=eco1_ bash -o pipefail -c '$(OPENROAD_RUN) flow/scripts/eco_functional.tcl 2>&1 | tee $(ECO1_DIR)/logs/eco.log' || { rm -f $@; exit 1; }
+
+# Fill, extract and report as the frozen final stage does
+$(ECO1_DB): $(ECO1_DIR)/eco.odb flow/scripts/final.tcl flow/scripts/timing_report.tcl
+	FLOW_DIR=$(ECO1_DIR) bash -o pipefail -c '$(OPENROAD_RUN) flow/scripts/final.tcl 2>&1 | tee $(ECO1_DIR)/logs/final.log' || { rm -f $@; exit 1; }
+
+# Stream out as the frozen flow does
+ECO1_ORFS_RESULTS = $(ECO1_DIR)/results/asap7/comp_slice/base
+
+$(ECO1_FINAL)/comp_slice.gds: $(ECO1_DB)
+	mkdir -p $(ECO1_ORFS_RESULTS)
+	cp $(ECO1_FINAL)/comp_slice.def $(ECO1_ORFS_RESULTS)/6_final.def
+	$(ORFS_MAKE) WORK_HOME=$(abspath $(ECO1_DIR)) do-klayout_tech do-klayout do-gds-merged 2>&1 | tee $(ECO1_DIR)/logs/gds.log
+	cp $(ECO1_ORFS_RESULTS)/6_1_merged.gds $@
+
+# Run the patched testbench on the patched RTL, at both lane counts
+eco1-bench: $(ECO1_STAMPS)/src.done
+	$(MAKE) --no-print-directory -C $(ECO1_SRC) -f tb/bench.mk bench bench-lanes4 BENCH_DIR=$(abspath $(ECO1_DIR)/bench)
+
+# Show that the patched testbench's first-fill check fails on the frozen RTL
+eco1-bench-fault: $(ECO1_STAMPS)/src.done
+	rm -rf $(ECO1_DIR)/frozen_rtl
+	mkdir -p $(ECO1_DIR)/frozen_rtl
+	cp -r $(ECO1_SRC)/tb $(ECO1_SRC)/tests $(ECO1_DIR)/frozen_rtl/
+	cp -r rtl $(ECO1_DIR)/frozen_rtl/
+	@if $(MAKE) --no-print-directory -C $(ECO1_DIR)/frozen_rtl -f tb/bench.mk bench BENCH_DIR=$(abspath $(ECO1_DIR)/frozen_rtl/bench) \
+		> $(ECO1_DIR)/frozen_rtl/bench.log 2>&1; then \
+		echo "FAIL: eco1-bench-fault: the patched testbench passed the frozen RTL"; exit 1; fi
+	@grep -q "first fill of tile .*N = 2 edges" $(ECO1_DIR)/frozen_rtl/bench/default/case=workload.log || \
+		{ echo "FAIL: eco1-bench-fault: the workload run failed, but not on the first fill"; exit 1; }
+	@echo "eco1-bench-fault: the frozen RTL failed as expected:"
+	@grep -h "^bench: FAIL\|^bench: [0-9]* passed" $(ECO1_DIR)/frozen_rtl/bench.log
+
+# Sign-off checks of ECO 1 that need only the sources
+eco1-function: $(ECO1_DIR)/design.json
+	signoff run signoff/comp_slice_eco1.toml -j $(SIGNOFF_THREADS) --only lock,design,bench --out build/signoff/eco1_function
+
+# Every check of the sign-off command on the ECO database
+eco1-signoff-tool: $(ECO1_DIR)/design.json $(ECO1_SYNTH) $(ECO1_FINAL)/comp_slice.gds
+	@mkdir -p build/signoff
+	bash -o pipefail -c 'signoff run signoff/comp_slice_eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out build/signoff/eco1 2>&1 | tee build/signoff/eco1.log'
+
+# The own checks on the ECO database
+ECO1_OWN_CHECKS := scan-shift reset-four-state check-slices check-floorplan check-insertion check-vt
+
+eco1-signoff-own: $(ECO1_DB)
+	@mkdir -p build/signoff; failed=""; \
+	for check in $(ECO1_OWN_CHECKS); do \
+		echo "=== own check on the ECO 1 database: $$check"; \
+		case $$check in \
+			scan-shift|reset-four-state) \
+				command="$(MAKE) --no-print-directory $$check NETLIST=$(ECO1_FINAL)/comp_slice.v NETLIST_DIR=$(ECO1_DIR)/netlist";; \
+			check-slices|check-floorplan) \
+				command="$(MAKE) --no-print-directory $$check CHECK_DB=$(ECO1_DB)";; \
+			check-insertion) \
+				command="env CHECK_DB=$(ECO1_DB) CHECK_SPEF=$(ECO1_FINAL)/comp_slice.spef $(OPENROAD_RUN) scripts/check_insertion.tcl";; \
+			check-vt) \
+				command="env COUNT_INPUT=$(ECO1_DB) $(OPENROAD_RUN) flow/scripts/count_cells.tcl";; \
+		esac; \
+		$$command > build/signoff/eco1_own_$$check.log 2>&1 || failed="$$failed $$check"; \
+		tail -3 build/signoff/eco1_own_$$check.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks on the ECO 1 database failed:$$failed"; exit 1; fi; \
+	echo "own checks on the ECO 1 database: all passed"
+
+# Layout picture with the ECO's cells marked
+$(ECO1_FINAL)/comp_slice.png: $(ECO1_DB) flow/scripts/picture.py
+	klayout -zz -rd def=$(ECO1_FINAL)/comp_slice.def -rd png=$@ -rd mark=eco1_ -r flow/scripts/picture.py

@@ -1,0 +1,353 @@
+# Compositor slice functional ECO
+
+source flow/settings.tcl
+source flow/scripts/corners.tcl
+source flow/scripts/constraints.tcl
+source flow/scripts/route_check.tcl
+set flow_dir $::env(FLOW_DIR)
+set input $::env(ECO_INPUT)
+set patch $::env(ECO_PATCH)
+set output $flow_dir/eco.odb
+set prefix $::env(ECO_PREFIX)
+file mkdir $flow_dir/reports
+read_db $input
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+puts "eco: [file tail $input] has [llength [$block getInsts]] cells"
+
+# Start incremental global routing before any edit
+set_routing_layers -signal $signal_route_layers -clock $clock_route_layers
+global_route -start_incremental
+
+# Read the patch
+set cells {}
+set endpoints {}
+set stream [open $patch]
+foreach line [split [read $stream] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    switch [lindex $line 0] {
+        cell {lappend cells [lrange $line 1 end]}
+        endpoint {lappend endpoints [lrange $line 1 end]}
+        default {
+            puts "ERROR: eco: line of $patch not understood: $line"
+            exit 1
+        }
+    }
+}
+close $stream
+puts "eco: patch has [llength $cells] cells and [llength $endpoints] register inputs"
+
+# Index the registers by their name without the synthesis suffix
+set registers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} [[$inst getMaster] getName]]} {
+        set name [string map {\\ {}} [$inst getName]]
+        regsub {\$_[A-Z0-9_]+_$} $name {} name
+        dict set registers $name $inst
+    }
+}
+
+# Find the net of a reference from the patch
+set new_nets {}
+proc patch_net {reference} {
+    global block registers new_nets prefix
+    lassign $reference kind name pin
+    switch $kind {
+        net {
+            if {![dict exists $new_nets $name]} {
+                dict set new_nets $name [odb::dbNet_create $block ${prefix}net_$name]
+            }
+            return [dict get $new_nets $name]
+        }
+        register {
+            if {![dict exists $registers $name]} {
+                puts "ERROR: eco: register $name of the patch is not in the database"
+                exit 1
+            }
+            set iterm [[dict get $registers $name] findITerm $pin]
+        }
+        macro {
+            set iterm [[$block findInst $name] findITerm $pin]
+        }
+        port {
+            return [[$block findBTerm $name] getNet]
+        }
+        default {
+            puts "ERROR: eco: reference $reference not understood"
+            exit 1
+        }
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        puts "ERROR: eco: $kind $name has no net on pin $pin"
+        exit 1
+    }
+    return [$iterm getNet]
+}
+
+# Take out the fill, keeping each fill cell's place
+set fill {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        dict set fill [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        odb::dbInst_destroy $inst
+    }
+}
+puts "eco: [dict size $fill] fill cells taken out"
+
+# Add the patch's cells and connect them
+set touched {}
+set added {}
+set added_names {}
+set number 0
+foreach cell $cells {
+    lassign $cell source master_name pins
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        puts "ERROR: eco: no master $master_name"
+        exit 1
+    }
+    set inst [odb::dbInst_create $block $master ${prefix}[incr number]]
+    foreach {pin reference} $pins {
+        set net [patch_net $reference]
+        [$inst findITerm $pin] connect $net
+        dict set touched [$net getName] $net
+    }
+    lappend added $inst
+    dict set added_names [$inst getName] 1
+}
+
+# Move each changed register input to its new cone
+set old_nets {}
+set removed_names {}
+foreach endpoint $endpoints {
+    lassign $endpoint name pin reference
+    set iterm [[dict get $registers $name] findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        $iterm disconnect
+        dict set touched [$old getName] $old
+        lappend old_nets $old
+    }
+    set net [patch_net $reference]
+    $iterm connect $net
+    dict set touched [$net getName] $net
+}
+
+# Sweep the gates that drive nothing any more
+# Only the drivers of nets that lost a load are candidates, and each gate swept makes the
+# drivers of its inputs candidates in turn. Registers, macros and physical cells stay.
+proc drives_nothing {inst} {
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT"} {
+            continue
+        }
+        incr outputs
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {[llength [$net getBTerms]] > 0} {
+            return 0
+        }
+        foreach load [$net getITerms] {
+            if {[$load getIoType] ne "OUTPUT"} {
+                return 0
+            }
+        }
+    }
+    return [expr {$outputs > 0}]
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+set candidates {}
+foreach net $old_nets {
+    set driver [net_driver $net]
+    if {$driver ne ""} {
+        lappend candidates $driver
+    }
+}
+set removed {}
+while {[llength $candidates] > 0} {
+    set inst [lindex $candidates end]
+    set candidates [lrange $candidates 0 end-1]
+    if {[dict exists $removed_names [$inst getName]]} {
+        continue
+    }
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"
+            || [regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} [$master getName]] || ![drives_nothing $inst]} {
+        continue
+    }
+    lappend removed [$inst getName]
+    dict set removed_names [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        dict set touched [$net getName] $net
+    }
+    set input_nets [lmap iterm [$inst getITerms] {
+        expr {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
+    }]
+    odb::dbInst_destroy $inst
+    foreach net $input_nets {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set driver [net_driver $net]
+        if {$driver ne ""} {
+            lappend candidates $driver
+        }
+    }
+}
+dict for {name net} $touched {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+        dict unset touched $name
+    }
+}
+global_connect
+puts "eco: [llength $added] cells added, [llength $removed] cells swept"
+foreach name [lsort $removed] {
+    puts "eco: swept $name"
+}
+
+# Start each new cell at the middle of the cells it connects to
+# A few passes let the cells inside a cone settle between their placed neighbours.
+foreach inst $added {
+    $inst setPlacementStatus PLACED
+}
+for {set pass 0} {$pass < 8} {incr pass} {
+    foreach inst $added {
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour ne $inst && ($pass > 0 || ![dict exists $added_names [$neighbour getName]])} {
+                    lassign [$neighbour getLocation] x y
+                    lappend xs $x
+                    lappend ys $y
+                }
+            }
+        }
+        if {[llength $xs] > 0} {
+            $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+                [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+        }
+    }
+}
+
+# Legalize the new cells with every other cell locked
+set statuses {}
+foreach inst [$block getInsts] {
+    if {![dict exists $added_names [$inst getName]]} {
+        dict set statuses [$inst getName] [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $statuses $name]} {
+        $inst setPlacementStatus [dict get $statuses $name]
+    }
+}
+check_placement -verbose
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+
+# Time the patched design on the extracted wires, with new nets estimated from placement
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
+set ::clock_tree_built 1
+read_constraints func
+set setup_slack [sta::worst_slack -max -corner slow]
+unset_case_analysis [get_ports scan_en]
+set hold_slow [sta::worst_slack -min -corner slow]
+set hold_fast [sta::worst_slack -min -corner fast]
+set_case_analysis 0 [get_ports scan_en]
+puts [format "eco: placed: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" $setup_slack $hold_slow $hold_fast]
+report_checks -path_delay max -corner slow -through [get_pins -of_objects [get_cells ${prefix}*]] -format full_clock_expanded -digits 1
+report_checks -path_delay min -corner fast -through [get_pins -of_objects [get_cells ${prefix}*]] -format full_clock_expanded -digits 1
+
+# Remove the touched nets' wires and route them again
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+puts "eco: [dict size $touched] nets rerouted"
+foreach name [lsort [dict keys $touched]] {
+    puts "eco: reroute $name"
+}
+set report $flow_dir/reports/eco_violations.rpt
+file delete $report
+detailed_route -output_drc $report -droute_end_iter $route_end_iteration -verbose 1
+global_connect
+
+# Stop on any violation left in this route's own report
+write_clean_route eco $report $flow_dir/eco_route.odb
+
+# Put back every fill cell that no new cell covers
+set spots {}
+foreach inst $added {
+    set box [$inst getBBox]
+    lappend spots [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set restored 0
+set dropped {}
+dict for {name state} $fill {
+    lassign $state master_name x y orient
+    set master [[ord::get_db] findMaster $master_name]
+    set x1 [expr {$x + [$master getWidth]}]
+    set y1 [expr {$y + [$master getHeight]}]
+    set covered 0
+    foreach spot $spots {
+        lassign $spot sx0 sy0 sx1 sy1
+        if {$x < $sx1 && $sx0 < $x1 && $y < $sy1 && $sy0 < $y1} {
+            set covered 1
+            break
+        }
+    }
+    if {$covered} {
+        lappend dropped $name
+        continue
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+}
+global_connect
+puts "eco: [llength $dropped] fill cells under new cells dropped, $restored put back"
+foreach name [lsort $dropped] {
+    puts "eco: fill dropped $name"
+}
+write_db $output
+puts "eco: wrote $output"
