@@ -213,7 +213,7 @@ which writes them into build/handoff/, runs the checks below and, when they pass
 
 Before its checks, ``make handoff`` also runs ``make handoff-derates``, because the model check compares the models with the derated timing that it records. On run 10's database the sessions took about 33 minutes in all, 5 of them in the checks, against 16 minutes for release 1.0. The four sessions of ``make handoff-derates`` account for about 10 minutes of the increase, and each Liberty session now times every input twice.
 
-The make variable ``HANDOFF_DB`` names the database (default build/flow/final/comp_slice.odb), and the GDS is taken from the file of the same name with the suffix .gds. ``HANDOFF_DIR`` and ``HANDOFF_WORK`` move the views and the work files to other folders. The views are written again whenever the content of the database changes, and the views of the previous database are removed first, so that no view of another database is left behind. ``make handoff`` never starts the flow itself, so you build the final stage and its GDS first (``make gds``).
+The make variable ``HANDOFF_DB`` names the database (default build/eco1/final/comp_slice.odb, the database of ECO 1 for release 1.1), and the GDS is taken from the file of the same name with the suffix .gds. ``make handoff-1.0`` writes the views of release 1.0 from build/flow/final/comp_slice.odb into build/handoff_1.0. ``HANDOFF_DIR`` and ``HANDOFF_WORK`` move the views and the work files to other folders. The views are written again whenever the content of the database changes, and the views of the previous database are removed first, so that no view of another database is left behind. ``make handoff`` never starts the flow itself, so you build the ECO's database and its GDS first (``make eco1-gds``), or the frozen flow's (``make gds``) for ``make handoff-1.0``.
 
 Each view also has a target of its own: ``handoff-gds``, ``handoff-lef``, ``handoff-netlist``, ``handoff-lvs-netlist``, ``handoff-spef``, ``handoff-lib``, ``handoff-sdc`` and ``handoff-scan``. Before the flow is routed, you can write trial views from the clock-tree database with
 

@@ -22,11 +22,7 @@ made smaller. If rumur is missing, ``make model-install`` installs the
 
 ``make model-faults`` applies each edit in ``model/murphi/faults/`` to a copy
 of its model and checks that the copy gives a counterexample. It runs on one
-thread, so the search is breadth first and the trace is a shortest one. Note
-that the top Makefile runs recipes under ``bash -e``, so the exit status of
-the first expected counterexample ends the recipe with ``Error 1`` before any
-result is printed. Run it as
-``make model-faults .SHELLFLAGS='-o pipefail -c'``, as for the results below.
+thread, so the search is breadth first and the trace is a shortest one.
 
 Context ownership
 -----------------

@@ -65,3 +65,8 @@ max = 1
 [[goal]]
 figure = "bench_short_tile_pixels_per_lane_cycle"
 min = 1.0
+
+# Release 1.0's routed database is the start
+[frozen]
+start = "$flow/final/comp_slice.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]

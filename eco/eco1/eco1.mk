@@ -54,14 +54,27 @@ $(ECO1_SYNTH): $(ECO1_STAMPS)/src.done
 	cmp -s $(ECO1_DIR)/synth/synth.v $@ || cp $(ECO1_DIR)/synth/synth.v $@
 
 # Write the fan-in cones of the changed registers from the patched netlist
-$(ECO1_DIR)/cones.tcl: $(ECO1_SYNTH) eco/eco1/registers.txt flow/scripts/eco_cones.tcl
+# Each step below reruns when the content of its inputs changes, not their dates.
+$(ECO1_STAMPS)/cones.sum: $(ECO1_SYNTH) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO1_SYNTH) eco/eco1/registers.txt flow/scripts/eco_cones.tcl | sed 's| $(ECO1_DIR)/| |' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco1: inputs of the cones changed"; fi
+
+$(ECO1_DIR)/cones.tcl: $(ECO1_STAMPS)/cones.sum
 	@mkdir -p $(ECO1_DIR)/logs
 	ECO_NETLIST=$(ECO1_SYNTH) ECO_REGISTERS=eco/eco1/registers.txt ECO_OUTPUT=$@ \
 		bash -o pipefail -c '$(OPENROAD_RUN) flow/scripts/eco_cones.tcl 2>&1 | tee $(ECO1_DIR)/logs/cones.log' || { rm -f $@; exit 1; }
 
+# Stamp the ECO stage's inputs: the cones, the released database's stamps and the scripts
+$(ECO1_STAMPS)/eco.sum: $(ECO1_DIR)/cones.tcl $(FLOW_STAMPS)/final.sum FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO1_DIR)/cones.tcl $(FLOW_STAMPS)/final.sum flow/scripts/eco_functional.tcl flow/scripts/route_check.tcl \
+		$(FLOW_TCL) | sed 's| $(ECO1_DIR)/| |; s| $(FLOW_DIR)/| |' > $@.new
+	@echo "THREADS=$(FLOW_THREADS)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco1: inputs of the ECO stage changed"; fi
+
 # Apply the cones to the released database, place and route them
-# The stage reads 1.0's final database, so it reruns when that database's stamps change.
-$(ECO1_DIR)/eco.odb: $(ECO1_DIR)/cones.tcl $(FLOW_STAMPS)/final.sum flow/scripts/eco_functional.tcl flow/scripts/route_check.tcl $(FLOW_TCL) | $(FINAL_DIR)/comp_slice.odb
+$(ECO1_DIR)/eco.odb: $(ECO1_STAMPS)/eco.sum | $(FINAL_DIR)/comp_slice.odb
 	@mkdir -p $(ECO1_DIR)/logs
 	@echo "eco1: patching $(FINAL_DIR)/comp_slice.odb"
 	FLOW_DIR=$(ECO1_DIR) ECO_INPUT=$(FINAL_DIR)/comp_slice.odb ECO_SPEF=$(FINAL_DIR)/comp_slice.spef ECO_PATCH=$(ECO1_DIR)/cones.tcl \

@@ -54,7 +54,7 @@ foreach inst [$block getInsts] {
             dict incr matched $pattern
             foreach iterm [$inst getITerms] {
                 set pin [[$iterm getMTerm] getName]
-                if {[is_input $iterm] && [$iterm getNet] ne "NULL" && $pin ni {CLK clk}} {
+                if {[is_input $iterm] && [$iterm getNet] ne "NULL" && $pin ni {CLK clk SI SE}} {
                     dict set endpoints "$name:$pin" [list $iterm [$iterm getNet]]
                 }
             }

@@ -253,45 +253,104 @@ for {set pass 0} {$pass < 8} {incr pass} {
 }
 
 # Legalize the new cells with every other cell locked
-set statuses {}
+proc legalize_new_cells {block added_names} {
+    set statuses {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $added_names [$inst getName]]} {
+            dict set statuses [$inst getName] [$inst getPlacementStatus]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $statuses $name]} {
+            $inst setPlacementStatus [dict get $statuses $name]
+        }
+    }
+    check_placement -verbose
+}
+legalize_new_cells $block $added_names
+
+# Time the patched design from placement
+# Every net is estimated from placement. The released extraction is not read, because nets
+# that it does not name then lose their estimated wires and time far too fast.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints func
+set_dont_use $dont_use_cells
+proc report_slack {label} {
+    set setup_slack [sta::worst_slack -max -corner slow]
+    unset_case_analysis [get_ports scan_en]
+    set hold_slow [sta::worst_slack -min -corner slow]
+    set hold_fast [sta::worst_slack -min -corner fast]
+    set_case_analysis 0 [get_ports scan_en]
+    puts [format "eco: %s: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" $label $setup_slack $hold_slow $hold_fast]
+}
+report_slack placed
+
+# Repair the new logic's setup with every released cell and net held
+# The cones come from synthesis unsized and unbuffered. The repairs may resize the new cells
+# and buffer the new nets, and nothing else; a released net cannot be buffered, because the
+# resizer stops (RSZ-3006) on a load that it must not touch. Hold is judged after routing,
+# since the placement estimate of the clock nets moves hold by up to 50 ps.
 foreach inst [$block getInsts] {
     if {![dict exists $added_names [$inst getName]]} {
-        dict set statuses [$inst getName] [$inst getPlacementStatus]
-        $inst setPlacementStatus LOCKED
+        $inst setDoNotTouch 1
     }
 }
-detailed_placement
+foreach net [$block getNets] {
+    if {![string match ${prefix}net_* [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
+        $net setDoNotTouch 1
+    }
+}
+# The placement estimate of the first run read 10 ps less than the extraction, so setup is
+# repaired with 20 ps in hand.
+set new_logic_setup_margin 20
+set before [lmap inst [$block getInsts] {$inst getName}]
+repair_design -slew_margin 5
+repair_timing -setup -setup_margin $new_logic_setup_margin -skip_buffer_removal
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $statuses $name]} {
-        $inst setPlacementStatus [dict get $statuses $name]
+    $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
+
+# Add the repairs' buffers to the new cells, then legalize them
+set known {}
+foreach name $before {
+    dict set known $name 1
+}
+set buffers 0
+foreach inst [$block getInsts] {
+    if {![dict exists $known [$inst getName]]} {
+        lappend added $inst
+        dict set added_names [$inst getName] 1
+        incr buffers
     }
 }
-check_placement -verbose
+puts "eco: repairs added $buffers cells"
+legalize_new_cells $block $added_names
 foreach inst $added {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL"} {
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
             dict set touched [$net getName] $net
         }
     }
 }
-
-# Time the patched design on the extracted wires, with new nets estimated from placement
 estimate_parasitics -placement
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(ECO_SPEF)
+report_slack repaired
+report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1
+
+# Stop here for a trial of the placement and repairs
+if {[info exists ::env(ECO_PLACE_ONLY)]} {
+    write_db $flow_dir/eco_placed.odb
+    puts "eco: wrote $flow_dir/eco_placed.odb, not routed"
+    exit 0
 }
-set ::clock_tree_built 1
-read_constraints func
-set setup_slack [sta::worst_slack -max -corner slow]
-unset_case_analysis [get_ports scan_en]
-set hold_slow [sta::worst_slack -min -corner slow]
-set hold_fast [sta::worst_slack -min -corner fast]
-set_case_analysis 0 [get_ports scan_en]
-puts [format "eco: placed: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" $setup_slack $hold_slow $hold_fast]
-report_checks -path_delay max -corner slow -through [get_pins -of_objects [get_cells ${prefix}*]] -format full_clock_expanded -digits 1
-report_checks -path_delay min -corner fast -through [get_pins -of_objects [get_cells ${prefix}*]] -format full_clock_expanded -digits 1
 
 # Remove the touched nets' wires and route them again
 dict for {name net} $touched {

@@ -57,7 +57,7 @@ Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PAS
 | `make bench` | the twelve testbench runs in Verilator at the chosen LANES = 2 |
 | `make unit` | the model self-test, the exhaustive multiplier test and its sby proof, the blend lane test |
 | `make cases` | regenerates tests/cases from the reference model |
-| `make model` | the Murphi models (outside CI, about three minutes) |
+| `make model` | the three Murphi models (outside CI, about five minutes); `make model-faults` shows each broken copy failing |
 | `make synth`, `floorplan`, `pdn`, `scan`, `slices`, `gpl`, `place`, `cts`, `postcts`, `grt`, `drt`, `eco`, `final`, `gds` | the flow stages, each saving a database under build/flow; a stage reruns when its inputs' content changes |
 | `make signoff` | the flow to GDS, every check of the sign-off command, then the own checks (about 2 hours on 8 threads, 21 minutes of it in the sign-off command and the own checks; run 10) |
 | `make handoff` | GDS, LEF, the latest and the earliest Liberty and the SDC of each mode at SS and FF, netlist, LVS netlist, SPEF, scan description and manifest into build/handoff/, with the pin, stand-alone timing, model and LVS netlist checks (about 20 minutes) |
