@@ -73,12 +73,19 @@ $(ECO1_STAMPS)/eco.sum: $(ECO1_DIR)/cones.tcl $(FLOW_STAMPS)/final.sum FORCE
 	@echo "THREADS=$(FLOW_THREADS)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco1: inputs of the ECO stage changed"; fi
 
-# Apply the cones to the released database, place and route them
-$(ECO1_DIR)/eco.odb: $(ECO1_STAMPS)/eco.sum | $(FINAL_DIR)/comp_slice.odb
+# Apply the cones to the released database, place, repair and route them
+$(ECO1_DIR)/eco_route.odb: $(ECO1_STAMPS)/eco.sum | $(FINAL_DIR)/comp_slice.odb
 	@mkdir -p $(ECO1_DIR)/logs
 	@echo "eco1: patching $(FINAL_DIR)/comp_slice.odb"
-	FLOW_DIR=$(ECO1_DIR) ECO_INPUT=$(FINAL_DIR)/comp_slice.odb ECO_SPEF=$(FINAL_DIR)/comp_slice.spef ECO_PATCH=$(ECO1_DIR)/cones.tcl \
+	FLOW_DIR=$(ECO1_DIR) ECO_INPUT=$(FINAL_DIR)/comp_slice.odb ECO_PATCH=$(ECO1_DIR)/cones.tcl \
 		ECO_PREFIX=eco1_ bash -o pipefail -c '$(OPENROAD_RUN) flow/scripts/eco_functional.tcl 2>&1 | tee $(ECO1_DIR)/logs/eco.log' || { rm -f $@; exit 1; }
+
+# Time the routed patch on its own extraction, repair the new logic if needed, put the fill back
+$(ECO1_DIR)/eco.odb: $(ECO1_DIR)/eco_route.odb flow/scripts/eco_functional_repair.tcl flow/scripts/extract.tcl
+	ECO_INPUT=$(ECO1_DIR)/eco_route.odb ECO_SPEF=$(ECO1_DIR)/eco_route.spef \
+		bash -o pipefail -c '$(OPENROAD_RUN) flow/scripts/extract.tcl 2>&1 | tee $(ECO1_DIR)/logs/eco_extract.log' || { rm -f $@; exit 1; }
+	FLOW_DIR=$(ECO1_DIR) ECO_PREFIX=eco1_ \
+		bash -o pipefail -c '$(OPENROAD_RUN) flow/scripts/eco_functional_repair.tcl 2>&1 | tee $(ECO1_DIR)/logs/eco_repair.log' || { rm -f $@; exit 1; }
 
 # Fill, extract and report as the frozen final stage does
 $(ECO1_DB): $(ECO1_DIR)/eco.odb flow/scripts/final.tcl flow/scripts/timing_report.tcl
@@ -88,7 +95,7 @@ $(ECO1_DB): $(ECO1_DIR)/eco.odb flow/scripts/final.tcl flow/scripts/timing_repor
 ECO1_ORFS_RESULTS = $(ECO1_DIR)/results/asap7/comp_slice/base
 
 $(ECO1_FINAL)/comp_slice.gds: $(ECO1_DB)
-	mkdir -p $(ECO1_ORFS_RESULTS)
+	mkdir -p $(ECO1_ORFS_RESULTS) $(ECO1_DIR)/logs/asap7/comp_slice/base $(ECO1_DIR)/objects/asap7/comp_slice/base
 	cp $(ECO1_FINAL)/comp_slice.def $(ECO1_ORFS_RESULTS)/6_final.def
 	$(ORFS_MAKE) WORK_HOME=$(abspath $(ECO1_DIR)) do-klayout_tech do-klayout do-gds-merged 2>&1 | tee $(ECO1_DIR)/logs/gds.log
 	cp $(ECO1_ORFS_RESULTS)/6_1_merged.gds $@

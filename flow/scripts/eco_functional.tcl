@@ -51,6 +51,7 @@ foreach inst [$block getInsts] {
 
 # Find the net of a reference from the patch
 set new_nets {}
+set leaf_nets {}
 proc patch_net {reference} {
     global block registers new_nets prefix
     lassign $reference kind name pin
@@ -83,6 +84,7 @@ proc patch_net {reference} {
         puts "ERROR: eco: $kind $name has no net on pin $pin"
         exit 1
     }
+    dict set ::leaf_nets [[$iterm getNet] getName] [$iterm getNet]
     return [$iterm getNet]
 }
 
@@ -292,15 +294,20 @@ report_slack placed
 # Repair the new logic's setup with every released cell and net held
 # The cones come from synthesis unsized and unbuffered. The repairs may resize the new cells
 # and buffer the new nets, and nothing else; a released net cannot be buffered, because the
-# resizer stops (RSZ-3006) on a load that it must not touch. Hold is judged after routing,
+# resizer stops (RSZ-3006) on a load that it must not touch. The changed registers stay free
+# for the same reason, and scan flops are not on the resizer's list of masters anyway. Hold is judged after routing,
 # since the placement estimate of the clock nets moves hold by up to 50 ps.
+set endpoint_names {}
+foreach endpoint $endpoints {
+    dict set endpoint_names [[dict get $registers [lindex $endpoint 0]] getName] 1
+}
 foreach inst [$block getInsts] {
-    if {![dict exists $added_names [$inst getName]]} {
+    if {![dict exists $added_names [$inst getName]] && ![dict exists $endpoint_names [$inst getName]]} {
         $inst setDoNotTouch 1
     }
 }
 foreach net [$block getNets] {
-    if {![string match ${prefix}net_* [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
+    if {![string match ${prefix}*net_* [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
         $net setDoNotTouch 1
     }
 }
@@ -369,44 +376,14 @@ file delete $report
 detailed_route -output_drc $report -droute_end_iter $route_end_iteration -verbose 1
 global_connect
 
+# Hand the new cells and the fill to the repair stage
+set stream [open $flow_dir/eco_cells.tcl w]
+puts $stream "# Cells added by the ECO stage and fill taken out, written by flow/scripts/eco_functional.tcl"
+puts $stream [list set added_names [dict keys $added_names]]
+puts $stream [list set endpoint_names [dict keys $endpoint_names]]
+puts $stream [list set fill $fill]
+close $stream
+puts "eco: wrote $flow_dir/eco_cells.tcl"
+
 # Stop on any violation left in this route's own report
 write_clean_route eco $report $flow_dir/eco_route.odb
-
-# Put back every fill cell that no new cell covers
-set spots {}
-foreach inst $added {
-    set box [$inst getBBox]
-    lappend spots [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set restored 0
-set dropped {}
-dict for {name state} $fill {
-    lassign $state master_name x y orient
-    set master [[ord::get_db] findMaster $master_name]
-    set x1 [expr {$x + [$master getWidth]}]
-    set y1 [expr {$y + [$master getHeight]}]
-    set covered 0
-    foreach spot $spots {
-        lassign $spot sx0 sy0 sx1 sy1
-        if {$x < $sx1 && $sx0 < $x1 && $y < $sy1 && $sy0 < $y1} {
-            set covered 1
-            break
-        }
-    }
-    if {$covered} {
-        lappend dropped $name
-        continue
-    }
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr restored
-}
-global_connect
-puts "eco: [llength $dropped] fill cells under new cells dropped, $restored put back"
-foreach name [lsort $dropped] {
-    puts "eco: fill dropped $name"
-}
-write_db $output
-puts "eco: wrote $output"

@@ -53,15 +53,18 @@ Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PAS
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI checks (the test command of .ci/run, about 23 minutes on 15 cores from a clean checkout): unit tests, the routing stages' stop on violations (`make route-check-fault`), `make bench-lanes4`, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database and the floorplan check |
+| `make ci` | the CI checks (the test command of .ci/run, about 25 minutes on 15 cores from a clean checkout): unit tests, the routing stages' stop on violations (`make route-check-fault`), `make bench-lanes4`, `signoff run --only lock,design,bench,coverage,mutants`, the lock, design and bench checks of ECO 1 (`make eco1-function`), the flow through global placement, `signoff run --early` on the placed database and the floorplan check |
 | `make bench` | the twelve testbench runs in Verilator at the chosen LANES = 2 |
 | `make unit` | the model self-test, the exhaustive multiplier test and its sby proof, the blend lane test |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make model` | the three Murphi models (outside CI, about five minutes); `make model-faults` shows each broken copy failing |
 | `make synth`, `floorplan`, `pdn`, `scan`, `slices`, `gpl`, `place`, `cts`, `postcts`, `grt`, `drt`, `eco`, `final`, `gds` | the flow stages, each saving a database under build/flow; a stage reruns when its inputs' content changes |
-| `make signoff` | the flow to GDS, every check of the sign-off command, then the own checks (about 2 hours on 8 threads, 21 minutes of it in the sign-off command and the own checks; run 10) |
-| `make handoff` | GDS, LEF, the latest and the earliest Liberty and the SDC of each mode at SS and FF, netlist, LVS netlist, SPEF, scan description and manifest into build/handoff/, with the pin, stand-alone timing, model and LVS netlist checks (about 20 minutes) |
-| `make handoff-derates`, `make ir-estimate` | the OCV that the models' check arcs leave out, and the static drop estimated at the macros' Liberty power and at the specification's |
+| `make signoff` | the flow to GDS, every check of the sign-off command and the own checks on release 1.0's database, then ECO 1 applied to that database and the same checks on the result with signoff/comp_slice_eco1.toml |
+| `make eco1-src`, `eco1-synth`, `eco1`, `eco1-gds` | ECO 1 (release 1.1): the frozen sources copied to build/eco1/src with the patches of eco/eco1, the patched RTL synthesized with the frozen settings, the changed registers' fan-in cones copied into release 1.0's final database, placed, repaired and routed with every released cell locked, then filled, extracted and streamed out |
+| `make eco1-bench`, `eco1-bench-fault` | the patched testbench on the patched RTL at both lane counts, and on the frozen RTL, where its first-fill check must fail |
+| `make eco1-function`, `eco1-signoff-tool`, `eco1-signoff-own` | ECO 1's sign-off: the checks that need only the sources, every check of the sign-off command, and the own checks on the ECO database |
+| `make handoff` | GDS, LEF, the latest and the earliest Liberty and the SDC of each mode at SS and FF, netlist, LVS netlist, SPEF, scan description and manifest of the ECO 1 database into build/handoff/, with the pin, stand-alone timing, model and LVS netlist checks (about 35 minutes); `make handoff-1.0` writes release 1.0's views into build/handoff_1.0/ |
+| `make handoff-derates`, `make ir-estimate` | the block's OCV at each input, which the models' setup and hold arcs now carry, and the static drop estimated at the macros' Liberty power and at the specification's |
 | `make check-floorplan`, `check-slices`, `check-insertion`, `check-vt`, `scan-shift`, `reset-four-state` | the own checks; each `-fault` target shows its check failing on a bad input, as do `route-check-fault`, `handoff-check-fault`, `handoff-lvs-fault` and `handoff-models-fault` |
 
 The documents are in doc/: the specification (doc/specification.rst), the port and register behaviour (doc/interface.rst), the design review table, the model checking results and the integration notes. runs/ holds the table of runs and a record of each run that decided something.
