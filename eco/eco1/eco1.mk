@@ -81,11 +81,17 @@ $(ECO1_DIR)/eco_route.odb: $(ECO1_STAMPS)/eco.sum | $(FINAL_DIR)/comp_slice.odb
 		ECO_PREFIX=eco1_ bash -o pipefail -c '$(OPENROAD_RUN) flow/scripts/eco_functional.tcl 2>&1 | tee $(ECO1_DIR)/logs/eco.log' || { rm -f $@; exit 1; }
 
 # Time the routed patch on its own extraction, repair the new logic if needed, put the fill back
-$(ECO1_DIR)/eco.odb: $(ECO1_DIR)/eco_route.odb flow/scripts/eco_functional_repair.tcl flow/scripts/extract.tcl
+# Then swap the ECO's own cells on any path still failing to SLVT, which moves no wire
+$(ECO1_DIR)/eco.odb: $(ECO1_DIR)/eco_route.odb flow/scripts/eco_functional_repair.tcl flow/scripts/eco_functional_vt.tcl \
+		flow/scripts/extract.tcl
 	ECO_INPUT=$(ECO1_DIR)/eco_route.odb ECO_SPEF=$(ECO1_DIR)/eco_route.spef \
 		bash -o pipefail -c '$(OPENROAD_RUN) flow/scripts/extract.tcl 2>&1 | tee $(ECO1_DIR)/logs/eco_extract.log' || { rm -f $@; exit 1; }
 	FLOW_DIR=$(ECO1_DIR) ECO_PREFIX=eco1_ \
 		bash -o pipefail -c '$(OPENROAD_RUN) flow/scripts/eco_functional_repair.tcl 2>&1 | tee $(ECO1_DIR)/logs/eco_repair.log' || { rm -f $@; exit 1; }
+	ECO_INPUT=$(ECO1_DIR)/eco_filled.odb ECO_SPEF=$(ECO1_DIR)/eco_filled.spef \
+		bash -o pipefail -c '$(OPENROAD_RUN) flow/scripts/extract.tcl 2>&1 | tee $(ECO1_DIR)/logs/eco_filled_extract.log' || { rm -f $@; exit 1; }
+	FLOW_DIR=$(ECO1_DIR) ECO_START=$(FINAL_DIR)/comp_slice.odb \
+		bash -o pipefail -c '$(OPENROAD_RUN) flow/scripts/eco_functional_vt.tcl 2>&1 | tee $(ECO1_DIR)/logs/eco_vt.log' || { rm -f $@; exit 1; }
 
 # Fill, extract and report as the frozen final stage does
 $(ECO1_DB): $(ECO1_DIR)/eco.odb flow/scripts/final.tcl flow/scripts/timing_report.tcl

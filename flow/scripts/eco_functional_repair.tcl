@@ -6,7 +6,7 @@ source flow/scripts/constraints.tcl
 source flow/scripts/route_check.tcl
 set flow_dir $::env(FLOW_DIR)
 set prefix $::env(ECO_PREFIX)
-set output $flow_dir/eco.odb
+set output $flow_dir/eco_filled.odb
 read_db $flow_dir/eco_route.odb
 source $platform/setRC.tcl
 source $flow_dir/eco_cells.tcl
