@@ -126,3 +126,13 @@ Each run that decided something has a short record beside this table, with its l
      - 0 after routing and after the ECO; sign-off DRC none beyond a stock block's
      - 7,828.9
      - 10-release.rst
+   * - 11
+     - ECO 1 passes at fb56f22, 8654c90, 8a86e37 and 3411223 on run 10's database, RTL 0ccb3b6 with eco/eco1
+     - ECO 1 trial: patched database, GDS and sign-off with signoff/comp_slice_eco1.toml
+     - +6.7 (sign-off, extracted; -189.4 in the first pass)
+     - 0.00
+     - +7.1 (sign-off, FF)
+     - not run (incremental routes of the ECO's nets)
+     - 0 in each of the ECO's routes; sign-off DRC none beyond a stock block's
+     - 7,919.8
+     - 11-eco1-trial.rst

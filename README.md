@@ -6,12 +6,16 @@
 
 **Status: release 1.0, signed off and released.** Release 1.0 is built from commit 051fc62 (RTL frozen at 0ccb3b6) by run 10 (runs/10-release.rst), a clean clone into an empty build folder on 8 threads: `make signoff` gave SIGNOFF PASS with 29 checks passed (frozen, antenna, rebuilt, levels and faults not applicable) and every own script passed, `make handoff` wrote the views with every check passing, and `signoff run --release` gave SIGNOFF PASS with nothing open. The run repeated every sign-off figure of run 09, the closure run. doc/release.rst is the release note, with the views' SHA-256 and the open items. Figures below come from run 10 unless the row names another source.
 
+**ECO 1 (release 1.1): built and signed off in a trial, not released.** ECO 1 makes a tile's first command active one edge after its TILE_START and removes the bubble after a one-cycle operation, as patches in eco/eco1 applied to a copy of the frozen sources, with the changed registers' cones copied into release 1.0's routed database. In run 11 (runs/11-eco1-trial.rst), a trial on run 10's database at commits fb56f22 to 3411223, signoff/comp_slice_eco1.toml gave SIGNOFF PASS on the ECO database with 29 checks passed, the [frozen] table, equivalence with the patched RTL and the ECO's goals among them (setup +6.7 ps at SS, hold +7.1 ps at FF, 1,085 cells added, 156 removed, none moved), and the own checks passed on it. Its stages were started by hand between script changes, so it stands for the method, not for a release. The release run of 1.1 (a clean clone, `make signoff`, `make handoff` and `signoff run signoff/comp_slice_eco1.toml --release`) has not been made, so no 1.1 view has been delivered.
+
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Bit-exact to the reference model | every tile beat | 12 of 12 bench runs pass on the RTL; every run passes on the synthesized and the final netlist (gatesim, 24 of 24 items) | run 10 (bench, gatesim) |
 | Fill throughput | at least 1.0 pixel per lane per cycle | 1.0000 at LANES = 2 (and at LANES = 4 in `make bench-lanes4`) | run 10 (goals) |
+| First fill after TILE_START (ECO 1) | the cycle after TILE_START (DR-05), at most 1 edge | 1 edge with ECO 1 (2 on the 1.0 RTL, where the patched testbench's check fails) | run 11 (goals), `make eco1-bench-fault` |
+| Stream of one-fill full tiles (ECO 1) | at least the 1.0 pixel per lane per cycle that the specification derives for the new schedule | 1.0000 with ECO 1 (0.9846 on the 1.0 RTL) | run 11 (goals) |
 | Bank read to write-back latency | odd, at most 9 cycles | 9 cycles by construction (E0 to E9) | lane unit test, bench |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | run 10 (coverage) |
 | Mutants | 85% of 30 and 70% of 20 in control logic | 90% and 90% | run 10 (mutants) |
@@ -42,8 +46,9 @@ Open, with figures in doc/release.rst:
 
 - The clock tree is OpenROAD's H-tree, not the planned M6 trunk with M7 drops (the specification, section Clock tree, gives the reason). The worst setup paths lose about 44 ps to skew inside lane 1's gated subtree, more than the plan's 30 ps, and meet with +7.8 ps.
 - DRC is judged by the sign-off command on 56 of the die's 276 windows. Twelve further draws with `--seed` found no rule beyond the stock classes and brought the windows checked to 186; the other 90 have not been checked.
-- A tile's first fill issues two edges after its TILE_START (DR-05 asks for the next cycle); the bench checks the stated cycles plus two.
-- No top-level tool has read the views. The timing models' setup and hold arcs leave out the block's own OCV (up to 30.1 ps of setup at SS), which the top adds as margin on its paths into the block, and the SRAM timing and power are estimates from typical-only views.
+- In release 1.0 a tile's first fill issues two edges after its TILE_START (DR-05 asks for the next cycle). ECO 1 brings it to one edge (`FIGURE tile_start_to_fill_edges 1`, 2 on the 1.0 RTL) and a stream of one-fill tiles to 1.0000 pixel per lane per cycle (0.9846 on 1.0), but release 1.1 has not been made.
+- No top-level tool has read the views. Release 1.0's timing models leave the block's own OCV out of their setup and hold arcs (up to 30.1 ps of setup at SS), which the top adds as margin on its paths into the block; `make handoff` now writes models that carry it, checked on run 10's database but not delivered. The SRAM timing and power are estimates from typical-only views.
+- ECO 1's trial left 28 of the 41 DRC windows that hold its cells out of the sign-off draw (`scripts/eco_drc_windows.py`), its cells spread from the sequencer across the lanes, and its setup margin of +6.7 ps at SS was reached only after its own repair stage and two SLVT swaps.
 - The port budgets count from a register whose clock arrives 20.2 ps after the mean at SS (12.6 ps at FF) for setup and 20.1 ps before it (12.5 ps) for hold. Writeback is therefore left 319.8 ps of its 340 ps, and outputs may change 20.1 ps before the mean. Run 10's output slack covers the gap, but no check holds a later database to it.
 - The post-CTS stage is not bit-repeatable at 8 threads (two hold buffers flipped between runs 09 and 10); every database from global routing on was the same.
 
