@@ -108,6 +108,12 @@ What failed or went unchecked
 -----------------------------
 
 - The first pass missed setup by 189.4 ps, the second by 21.0 ps, and the repair stage alone by 4.2 ps; each fix is above. The stages' scripts changed between the passes, and the repair stage and the swap step were started by hand on the databases kept from the pass before, so this run shows what each step does, not that ``make`` runs them end to end. That is for the release run of 1.1.
-- DRC: the sign-off draw reached 13 of the 41 windows that hold ECO cells. ``scripts/eco_drc_windows.py`` lists the other 28, which hold 706 of the 1,085 added cells: columns and rows (1,4), (1,6), (1,7), (1,8), (2,4), (2,5), (2,6), (3,5), (3,6), (3,7), (4,3), (4,4), (5,3), (5,5), (5,6), (5,7), (6,4), (6,5), (6,7), (7,6), (7,7), (8,5), (8,9), (9,6), (9,9), (10,9), (10,10) and (11,10), of windows about 9.9 by 9.5 um counted from the die's lower left corner.
+- DRC: the sign-off draw reached 13 of the 41 windows that hold ECO cells (windows about 9.9 by 9.5 um, counted as column and row from the die's lower left corner). Three further draws of the same GDS (``signoff run signoff/comp_slice_eco1.toml --only drc --seed 1`` to ``3``) each passed, and ``scripts/eco_drc_windows.py`` over the four draws counts 36 of the 41 reached. The five left, holding 46 of the 1,085 added cells, are (1,6), (1,7), (1,8), (6,5) and (9,6). They have not been checked with the DRC deck.
+
+.. code-block:: text
+
+    eco_drc_windows: 1085 added cells in 41 of 276 windows
+    eco_drc_windows: 36 of 41 windows with added cells drawn; 5 not drawn, holding 46 of 1085 added cells
+
 - ``make handoff`` was not run on the ECO database, so no view of 1.1 exists yet.
 - The placement estimate read 20 to 40 ps faster than the extraction on the ECO's paths after the repairs, so the stage's figures before routing are only a guide.

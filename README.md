@@ -48,7 +48,7 @@ Open, with figures in doc/release.rst:
 - DRC is judged by the sign-off command on 56 of the die's 276 windows. Twelve further draws with `--seed` found no rule beyond the stock classes and brought the windows checked to 186; the other 90 have not been checked.
 - In release 1.0 a tile's first fill issues two edges after its TILE_START (DR-05 asks for the next cycle). ECO 1 brings it to one edge (`FIGURE tile_start_to_fill_edges 1`, 2 on the 1.0 RTL) and a stream of one-fill tiles to 1.0000 pixel per lane per cycle (0.9846 on 1.0), but release 1.1 has not been made.
 - No top-level tool has read the views. Release 1.0's timing models leave the block's own OCV out of their setup and hold arcs (up to 30.1 ps of setup at SS), which the top adds as margin on its paths into the block; `make handoff` now writes models that carry it, checked on run 10's database but not delivered. The SRAM timing and power are estimates from typical-only views.
-- ECO 1's trial left 28 of the 41 DRC windows that hold its cells out of the sign-off draw (`scripts/eco_drc_windows.py`), its cells spread from the sequencer across the lanes, and its setup margin of +6.7 ps at SS was reached only after its own repair stage and two SLVT swaps.
+- ECO 1's trial checked 36 of the 41 DRC windows that hold its cells over its sign-off draw and three seeded draws, all passing; five windows with 46 of its 1,085 cells are unchecked (`scripts/eco_drc_windows.py`), its cells spread from the sequencer across the lanes, and its setup margin of +6.7 ps at SS was reached only after its own repair stage and two SLVT swaps.
 - The port budgets count from a register whose clock arrives 20.2 ps after the mean at SS (12.6 ps at FF) for setup and 20.1 ps before it (12.5 ps) for hold. Writeback is therefore left 319.8 ps of its 340 ps, and outputs may change 20.1 ps before the mean. Run 10's output slack covers the gap, but no check holds a later database to it.
 - The post-CTS stage is not bit-repeatable at 8 threads (two hold buffers flipped between runs 09 and 10); every database from global routing on was the same.
 
