@@ -39,9 +39,36 @@ puts [format "eco_repair: routed and extracted: setup %.1f ps at SS, hold %.1f p
     $setup_slack $hold_slow $hold_fast]
 report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
 
+# Find the released nets with new loads that now break a slew or capacitance limit
+unset_case_analysis [get_ports scan_en]
+tee -variable checks [list report_check_types -max_slew -max_capacitance -violators]
+set_case_analysis 0 [get_ports scan_en]
+set violations 0
+set overloaded {}
+foreach line [split $checks \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+        continue
+    }
+    incr violations
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+        error "eco_repair: no pin $pin_name of the limit report in the database"
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {[string match ${prefix}*net_* [$net getName]]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [dict exists $new_cells [[$iterm getInst] getName]]} {
+            dict set overloaded [$net getName] $net
+        }
+    }
+}
+puts "eco_repair: $violations slew or capacitance violations, [dict size $overloaded] on released nets with new loads"
+
 # Repair the new logic when a target is missed
 # As before routing, only the ECO's own cells may be resized and only its own nets buffered.
-if {$setup_slack < 0 || $hold_slow < $eco_hold_target || $hold_fast < $eco_hold_target} {
+if {$setup_slack < 0 || $hold_slow < $eco_hold_target || $hold_fast < $eco_hold_target || $violations > 0} {
     set_routing_layers -signal $signal_route_layers -clock $clock_route_layers
     global_route -start_incremental
 
@@ -88,6 +115,51 @@ if {$setup_slack < 0 || $hold_slow < $eco_hold_target || $hold_fast < $eco_hold_
         dict set isolated [$net getName] $buffer
         puts [format "eco_repair: %s gets a buffer for its %d new loads (released path to %s at %.1f ps)" \
             [$start_inst getName] [llength $new_loads] [$end_inst getName] [get_property $path_end slack]]
+    }
+
+    # Give a buffer at the driver to the far loads of a released net that breaks a limit
+    # A released net that gains a new load is routed again as a whole, and its wire can come back
+    # longer. In run 12, _00489_ grew from 20.8 to 25.4 fF, and a scan input 118 um from its
+    # driver saw 366 ps of slew. The resizer cannot buffer a released net, so the buffer is placed here.
+    set far_distance [expr {20 * [$block getDbUnitsPerMicron]}]
+    dict for {net_name net} $overloaded {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            error "eco_repair: released net $net_name breaks a limit and has no driver"
+        }
+        lassign [[$driver getInst] getLocation] x y
+        set far_loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            if {abs($load_x - $x) + abs($load_y - $y) > $far_distance} {
+                lappend far_loads $iterm
+            }
+        }
+        if {[llength $far_loads] == 0} {
+            puts "eco_repair: released net $net_name breaks a limit but has no load more than 20 um from its driver"
+            continue
+        }
+        set number [expr {[dict size $isolated] + 1}]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] ${prefix}far_$number]
+        set buffered [odb::dbNet_create $block ${prefix}far_net_$number]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $buffered
+        foreach iterm $far_loads {
+            $iterm disconnect
+            $iterm connect $buffered
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        dict set isolated "$net_name far" $buffer
+        puts "eco_repair: released net $net_name gets a buffer for its [llength $far_loads] loads more than 20 um from its driver"
     }
     estimate_parasitics -placement
     foreach corner {slow fast} {

@@ -71,7 +71,15 @@ set setup_slack [sta::worst_slack -max -corner slow]
 unset_case_analysis [get_ports scan_en]
 set hold_slow [sta::worst_slack -min -corner slow]
 set hold_fast [sta::worst_slack -min -corner fast]
-puts [format "eco_vt: %d cells swapped; setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
-    [dict size $swapped] $setup_slack $hold_slow $hold_fast]
+tee -variable checks [list report_check_types -max_slew -max_capacitance -max_fanout -violators]
+set violations [regexp -all {\(VIOLATED\)} $checks]
+puts [format "eco_vt: %d cells swapped; setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF, %d slew, capacitance or fanout violations" \
+    [dict size $swapped] $setup_slack $hold_slow $hold_fast $violations]
+
+# Stop on a target that the ECO still misses
+if {$setup_slack < 0 || $hold_slow < $eco_hold_target || $hold_fast < $eco_hold_target || $violations > 0} {
+    puts "ERROR: the ECO misses the targets (setup 0 ps at SS, hold $eco_hold_target ps at SS and FF, no violation)"
+    exit 1
+}
 write_db $output
 puts "eco_vt: wrote $output"
