@@ -4,7 +4,7 @@ Design review
 
 The plan of the compositor slice was reviewed against the requirements before design work began, and reviewed a second time after its first fixes. Each finding below is a case that fails under the plan as it stood, with the fix that the specification now holds and the test or run that covers it. No requirement was eased.
 
-Bench runs are named by their plusargs (``+case=review``), and the reset runs are the four runs with ``+test=reset_*``. The specification lists every run under Verification. ``context_ownership``, ``bank_pipeline`` and ``tile_boundary`` are the Murphi models run by ``make model``. Run records are named by their titles. An entry marked planned does not exist yet and has not been run. The rows L-01 to L-08 are faults that the layout runs found in the implementation of the plan, each with the run that first showed it, H-01 to H-04 are faults of the hand-off views, H-05 to H-12 faults of the flow's stops, the views and the integration figures found before the release, and H-13 to H-17 faults of the release 1.0 documents found after the views went to the top. E1-01 to E1-12 are the review of ECO 1, which reviewed the RTL patch against the requirements and the specification's sections Sequencer control and Phase rule, with the clear-against-read cases at TILE_START.
+Bench runs are named by their plusargs (``+case=review``), and the reset runs are the four runs with ``+test=reset_*``. The specification lists every run under Verification. ``context_ownership``, ``bank_pipeline`` and ``tile_boundary`` are the Murphi models run by ``make model``. Run records are named by their titles. An entry marked planned does not exist yet and has not been run. The rows L-01 to L-08 are faults that the layout runs found in the implementation of the plan, each with the run that first showed it, H-01 to H-04 are faults of the hand-off views, H-05 to H-12 faults of the flow's stops, the views and the integration figures found before the release, and H-13 to H-17 faults of the release 1.0 documents found after the views went to the top. E1-01 to E1-12 are the review of ECO 1, which reviewed the RTL patch against the requirements and the specification's sections Sequencer control and Phase rule, with the clear-against-read cases at TILE_START, and E1-13 and E1-14 faults of the ECO's stages that the release run of 1.1 found.
 
 .. list-table::
    :header-rows: 1
@@ -305,3 +305,13 @@ Bench runs are named by their plusargs (``+case=review``), and the reset runs ar
      - minor
      - The table's second row is PUSH_LAYER followed by a waiting command, and the text names an END_TILE with no layer left. The clear color, the policy and the status enable are copied at TILE_START, as DR-08 states.
      - Specification, section Sequencer control
+   * - E1-13
+     - In the release run of 1.1, a released net with one new load (``_00489_``, a scan flop's output to a scan input 118 um away) was routed again as a whole and came back longer, and the ECO database failed sign-off's slew limit at SS (366.3 ps against 320 ps). Neither ECO step checked slew or capacitance on released nets.
+     - serious
+     - The repair stage gives a buffer at the driver to the loads more than 20 um away of a released net with new loads that breaks a limit, and the swap step stops on any slew, capacitance or fanout violation or missed timing target.
+     - Run record *Release run 1.1* (ECO 1), where the swap step stopped on the failing database and the repaired one passed sign-off
+   * - E1-14
+     - The [frozen] exceptions named the repair buffers that the ECO swept in run 10's database. The release run rebuilt 1.0 with other repair buffers, because the post-CTS stage does not repeat bit for bit, so the exceptions no longer matched the swept gates.
+     - minor
+     - The exceptions name the buffers of run 12's rebuild, with a comment on where the names come from. A rebuild that differs again needs them renewed; the release note lists this as open.
+     - Run record *Release run 1.1* (Release 1.0 rebuilt), frozen check 8 of 8

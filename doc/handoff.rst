@@ -109,7 +109,7 @@ Setup and hold are single values, not tables over the input transition, because 
 
 The setup and hold arcs that ``make handoff`` writes carry the block's own OCV, so you read the models without a derate of your own on them. ``write_timing_model`` ignores the derates of the constraints, so the Liberty step measures the setup and hold time of each edge at every input in the same session, once with the derates of the constraints and once without them. With the derates, setup takes the late data path (1.05) against the early clock path (0.95), and hold the early data path against the late clock path, as the block's sign-off times them. A setup time is the period less the input's arrival and its slack, and a hold time is the arrival less the slack. Both count from the ``clk`` port with the clock uncertainty set to 0 and no transition at the pin, as the arcs of ``write_timing_model`` do. Each arc then grows by its own pin's difference between the two measures. The step stops if a measure without derates differs from the arc that ``write_timing_model`` wrote by more than 0.5 ps, or if the timed inputs and the arcs do not match one for one. It was seen to stop in a session that kept the clock uncertainty of the constraints, which adds 8 ps to every hold time (``cmd_valid`` at FF, 104.211 ps in the arc and 112.211 ps measured).
 
-Release 1.0's models (the ``.lib`` files of its manifest under Release run) were written before the Liberty step added the OCV, and their setup and hold arcs leave it out. With those models you add the figures of the table below as margin to the setup and hold that your paths into the block must meet. The models of the next release carry the OCV in their arcs.
+Release 1.0's models (the ``.lib`` files of its manifest under Release runs) were written before the Liberty step added the OCV, and their setup and hold arcs leave it out. With those models you add the figures of the table below as margin to the setup and hold that your paths into the block must meet. Release 1.1's models carry the OCV in their arcs.
 
 A ``-cell_check`` derate on the model cannot stand in for the OCV. Most setup times of the block are negative, because its own clock tree lies on the clock side of the check. At SS the falling ``cmd_data[28]`` has a setup time of -81.4 ps without derates, and its OCV makes that -62.6 ps. A late check derate of 1.2 would make it -97.7 ps, which loosens the check. You therefore set no ``-cell_check`` derate on either release's models.
 
@@ -243,7 +243,7 @@ The model check (scripts/check_handoff_models.tcl) runs once for each mode and c
 - the earliest and latest arrival of each edge at every output is within 1 ps of the arrival that the Liberty step recorded on the block without derates and without external load,
 - every setup and hold time that the top sees is at most 1 ps shorter than the block's own derated figure from ``make handoff-derates``, for each edge of every input, and the block and the models have the same checks.
 
-The top's setup and hold times are read with an input delay of 0 on every input, as the period less the slack and as the negated slack. For each group of inputs the check prints how far the models' figures lie from the derated block and the largest OCV that they carry. On the models with the OCV written from run 10's database (see Release run) it printed for ``func`` SS:
+The top's setup and hold times are read with an input delay of 0 on every input, as the period less the slack and as the negated slack. For each group of inputs the check prints how far the models' figures lie from the derated block and the largest OCV that they carry. On the models with the OCV written from run 10's database (see Release runs) it printed for ``func`` SS:
 
 .. code-block:: text
 
@@ -304,8 +304,34 @@ The timing check also failed on the block's own comp_slice_func.sdc given as a h
 When the pin check reads the four models into one session, OpenSTA warns (STA-1111) that the ``scan_en`` arcs of the shift models are missing from the first model. The warning is expected.
 
 
-Release run
-===========
+Release runs
+============
+
+Release 1.1
+-----------
+
+The views of release 1.1 were written with ``make handoff`` at commit 3a2f6f8 from the ECO database of run 12 (runs/12-release-1.1.rst), the release run, in 37 minutes. doc/release.rst lists them with their SHA-256. Every check passed:
+
+.. code-block:: text
+
+    check_handoff: PASS
+    check_lvs_netlist: PASS: 102922 instances equal the layout's by cell, 6 of them macros without layout (fakeram7_256x32, fakeram_256x128), 38409 cells without devices left out (...), and 639375 via instances
+    check_handoff_timing: PASS, func_ss worst slack and 426 ports within 1.0 ps of the block timing (largest difference 0.001 ps)
+    check_handoff_models: PASS, func_ss clock-to-output of 173 outputs within 1.0 ps of the block, and 912 setup and hold checks of 228 inputs no more than 1.0 ps looser than the derated block
+
+The timing and model checks passed in the same way for ``func`` FF, ``shift`` SS and ``shift`` FF (916 setup and hold checks of 229 inputs in ``shift``). The models carry the block's OCV in their setup and hold arcs, so ``make handoff-derates`` finds nothing left out of them, only the derates on the output arcs that the section What the models leave out describes:
+
+.. code-block:: text
+
+    handoff_derates: SS func: summary, the model leaves out up to +0.0 ps of setup (pix_data[28]), +0.0 ps of hold (pix_data[120]), +29.4 ps on the latest output (tile_valid) and +22.1 ps on the earliest output (pix_ready)
+    handoff_derates: FF func: summary, the model leaves out up to +0.0 ps of setup (cmd_data[27]), +0.0 ps of hold (cmd_data[27]), +18.6 ps on the latest output (tile_valid) and +13.8 ps on the earliest output (scan_out[12])
+
+The port budgets count from ``u_stack_ctrl.written1[119]`` at SS, whose clock arrives 251.790 ps (early) and 292.505 ps (late) after ``clk`` against a mean of 272.2 ps, and from ``u_stack_ctrl.counter_overflow[26]`` at FF, at 159.409 ps and 182.900 ps against a mean of 171.2 ps. The models give a clock tree path of 217.8 to 276.7 ps at SS and 142.2 to 190.6 ps at FF. The least output hold slack is 47.2 ps at FF (``tile_data[69]``).
+
+Not run on these views: ``make handoff-check-fault``, ``handoff-lvs-fault``, ``handoff-models-fault`` and ``handoff-ocv-fault``, which ran on release 1.0's views and on run 10's database.
+
+Release 1.0
+-----------
 
 The views of release 1.0 were written with ``make handoff`` at commit 051fc62 from the final database of run 10 (runs/10-release.rst), the release run. The table and the figures below are that run's. The slack figures are the same as run 09's.
 
@@ -405,6 +431,6 @@ Every port's worst setup and hold slack agreed to within 0.001 ps in all four. T
 
 The target took 16 minutes from empty folders, 5 of them in the checks. The SPEF carries the date of its extraction and the GDS the date it was written, so their SHA-256 change with every run even when the content does not. Every other view of run 10 has the same SHA-256 as the views written from run 09's database with the same scripts. In run 07 the same target passed on that run's database, whose hold miss at FF (-5.1 ps) the views showed unchanged.
 
-The models with the OCV in their arcs came after release 1.0 and were not delivered. The current scripts wrote and checked views of run 10's final database in folders outside the build and the release. Every check passed in all four modes and corners (see Checks for the model check's lines), and ``make handoff-models-fault`` and ``make handoff-ocv-fault`` failed as expected. The GDS, the abstract, both netlists, the scan description and the SDCs have the SHA-256 of release 1.0, and the SPEF differs only in its date. The eight models are new. ``make handoff-check-fault`` and ``make handoff-lvs-fault`` were not run on these views.
+The models with the OCV in their arcs came after release 1.0 and were first delivered with release 1.1. The current scripts wrote and checked views of run 10's final database in folders outside the build and the release. Every check passed in all four modes and corners (see Checks for the model check's lines), and ``make handoff-models-fault`` and ``make handoff-ocv-fault`` failed as expected. The GDS, the abstract, both netlists, the scan description and the SDCs have the SHA-256 of release 1.0, and the SPEF differs only in its date. The eight models are new. ``make handoff-check-fault`` and ``make handoff-lvs-fault`` were not run on these views.
 
 What was not verified: no top-level flow or tool has read the abstract, the models (release 1.0's or those with the OCV), the SDCs or the LVS netlist, no top has placed the block in either orientation, no router at the top has reached the pins through the abstract's blockage, and no LVS tool has compared the LVS netlist with the GDS device by device. The scan description of run 07 was compared with the chains that the scan shift simulation traces in that run's netlist (same flops in the same order, same polarity at ``scan_out``); for runs 09 and 10 only the description's own checks ran. No ATPG tool has read it.

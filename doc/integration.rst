@@ -4,6 +4,8 @@ Compositor slice integration
 
 ``comp_slice`` is delivered as one hard block, which the GPU top places four times, once for each slice. Each instance takes commands from the binner and pixels from its rasterizer on the west edge and sends finished tiles to writeback on the east edge. Every instance runs on the core clock and has its own reset input. The block is built with ``LANES`` = 2, which sets its size but not its ports. The ports and their rules are given in the interface description, and the sizes, limits and budgets in the specification. Figures below name the run that measured them. Run 10 is the run of release 1.0 (runs/10-release.rst), which repeated every sign-off figure of run 09, the closure run.
 
+The figures below are release 1.0's. Release 1.1 (run 12, runs/12-release-1.1.rst) keeps the outline, the pins, their order, the supply pins and the clock tree, so the placement, pin and power grid rules are the same. Its timing figures moved by a few picoseconds. For 1.1, the reference register arrives at 251.8 ps (early) and 292.5 ps (late) at SS against a mean of 272.2 ps, and at 159.4 ps and 182.9 ps at FF against 171.2 ps, so writeback is left 319.7 ps of its 340 ps and an output may change 20.4 ps (SS) before the mean. The models give a clock tree path of 217.8 to 276.7 ps at SS and 142.2 to 190.6 ps at FF, the least output hold slack is 47.2 ps at FF, the drop inside the block is 1.31% (VDD) and 1.43% (VSS), and the power on the patched testbench's workload is 64.2 mW. Release 1.1's models carry the block's OCV in their setup and hold arcs, so the OCV margins of the hand-off guide apply only to release 1.0's models.
+
 
 Hand-off views
 ==============
@@ -37,7 +39,7 @@ Hand-off views
    * - ``comp_slice_manifest.txt``
      - size and SHA-256 of every view
 
-Each view leaves something out. The abstract has no antenna values, so the top cannot judge antennas on nets that cross the block's edge from it. The timing models give setup and hold as single values for a 0 ps transition at the pin, and their setup and hold arcs leave out the block's own OCV (up to 30.1 ps of setup and 20.5 ps of hold at SS), which you add as margin on your paths into the block with the figures that the hand-off guide gives by port group. Read the latest model for setup and the earliest for hold (``read_liberty -max`` and ``-min`` in OpenSTA), because the latest model's output arcs come from the latest paths, up to 112 ps after the earliest at SS. The SRAM models of the ASAP7 platform have a typical view only, which the block derates by 10% at every corner, so figures that include a macro path are estimates.
+Each view leaves something out. The abstract has no antenna values, so the top cannot judge antennas on nets that cross the block's edge from it. The timing models give setup and hold as single values for a 0 ps transition at the pin, and release 1.0's setup and hold arcs leave out the block's own OCV (up to 30.1 ps of setup and 20.5 ps of hold at SS), which you add as margin on your paths into the block with the figures that the hand-off guide gives by port group. Release 1.1's arcs carry it. Read the latest model for setup and the earliest for hold (``read_liberty -max`` and ``-min`` in OpenSTA), because the latest model's output arcs come from the latest paths, up to 112 ps after the earliest at SS. The SRAM models of the ASAP7 platform have a typical view only, which the block derates by 10% at every corner, so figures that include a macro path are estimates.
 
 
 Placing the block

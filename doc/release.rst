@@ -1,12 +1,205 @@
-===============================
-Compositor slice release 1.0
-===============================
+=============================
+Compositor slice releases
+=============================
 
-``comp_slice`` 1.0 is the first release of the compositor slice of the vector UI GPU: a flat ASAP7 block of 57,992 cells and six SRAM macros (four ``fakeram_256x128`` color banks and two ``fakeram7_256x32`` clip banks) on a 227.88 x 113.94 um outline, closed at 1,188 MHz (841.7 ps). The top places it four times. The hand-off guide describes the views and the integration notes how to place, power, clock and time the block.
+``comp_slice`` is the compositor slice of the vector UI GPU: a flat ASAP7 block with six SRAM macros (four ``fakeram_256x128`` color banks and two ``fakeram7_256x32`` clip banks) on a 227.88 x 113.94 um outline, closed at 1,188 MHz (841.7 ps). The top places it four times. The hand-off guide describes the views and the integration notes how to place, power, clock and time the block. Release 1.1 is the current release.
 
+
+Release 1.1
+===========
+
+Release 1.1 changes the function of release 1.0 by ECO 1: a tile's first command becomes active one edge after its TILE_START, where it took two, and an operation handed to an empty slot while the sequencer can take it goes straight to the sequencer, so PUSH_LAYER and END_TILE leave no bubble. A stream of one-fill full tiles now runs at one pixel per lane per cycle at two lanes (128 cycles a tile, against 130 in release 1.0). The specification and the interface description give both schedules. The timing models now carry the block's own OCV in their setup and hold arcs, so you no longer add the margins that release 1.0 needed.
+
+The ECO was applied as a script to a routed database of release 1.0, with every unchanged cell locked: 1,057 cells of the patched netlist's cones and 24 cells of its repairs were added, 155 released gates were swept, no released cell moved, and 1,913 nets were routed again. Note that the release run rebuilt that database from the 1.0 sources and that the rebuild is not bit for bit the database of the delivered release 1.0 (see Open items). The outline, the pins, their order and the clock tree are unchanged, and a top that holds release 1.0 takes every view of release 1.1 in its place.
 
 Release
-=======
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Item
+     - Value
+   * - Version
+     - 1.1
+   * - Commit
+     - 3a2f6f8 (main), RTL frozen at 0ccb3b6 with the patches of eco/eco1
+   * - Run
+     - run 12 (runs/12-release-1.1.rst), a clean clone into an empty build folder on 8 threads
+   * - ``make signoff``, release 1.0
+     - SIGNOFF PASS with signoff/comp_slice.toml, 29 checks passed (frozen, antenna, rebuilt, levels and faults not applicable), every own check passed
+   * - ``make signoff``, ECO 1
+     - SIGNOFF PASS with signoff/comp_slice_eco1.toml, 30 checks passed (antenna, rebuilt, levels and faults not applicable), the [frozen] table, equivalence with the patched RTL and the goals among them; every own check passed
+   * - ``signoff run signoff/comp_slice_eco1.toml --release``
+     - SIGNOFF PASS with the release bars, 30 checks passed, nothing open
+   * - ``make handoff``
+     - every check passed: pins across the views, stand-alone timing and timing models within 0.001 ps of the block at every port, every setup and hold arc within 1 ps of the derated block, LVS netlist against the GDS
+
+The run started at commit 95448c4 and ran through two fixes of its own: 95aa426 renewed the names of the [frozen] exceptions for the rebuilt 1.0 database, and 3a2f6f8 added a slew repair to the ECO's repair stage after the first ECO database failed sign-off on slew at SS. The stages that 3a2f6f8 changes were run again in the same build folder, and sign-off, the release check and the hand-off ran at 3a2f6f8. The run record gives the details.
+
+Figures
+-------
+
+Every figure is from run 12. Sign-off figures are at its corners: SS (0.63 V, 100 C) for setup, SS, TT and FF for hold, TT for power and IR drop. Release 1.0's figures are from run 10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - Figure
+     - Limit
+     - Release 1.1
+     - Release 1.0
+   * - Setup slack, extracted
+     - 0 ps at SS
+     - +2.2 ps
+     - +7.8 ps
+   * - Hold slack, extracted
+     - 0 ps, 5 ps kept inside the block
+     - +19.1 ps SS, +12.6 ps TT, +7.0 ps FF
+     - +24.7 ps SS, +14.2 ps TT, +7.4 ps FF
+   * - Clock insertion at SS
+     - 350 ps to every sink
+     - 267.7 to 319.6 ps (flops), 281.7 to 297.5 ps (SRAM clock pins)
+     - 263.2 to 318.6 ps (flops), 277.4 to 300.1 ps (SRAM clock pins)
+   * - Clock slew, port skew
+     - 60 ps, 30 ps
+     - 32.6 ps, 25.5 ps
+     - 31.9 ps, 25.8 ps
+   * - Static IR drop
+     - 3% per rail
+     - 1.31% VDD, 1.43% VSS
+     - 1.32% VDD, 1.44% VSS
+   * - DRC
+     - no class beyond a stock block's
+     - 24,584 markers in the 56 windows drawn, all of the 17 stock classes
+     - 23,718 markers in the 56 windows drawn, all of the 17 stock classes
+   * - LVS, routing
+     - clean
+     - pass, 0 router violations
+     - pass, 0 router violations
+   * - Cells, cell area, utilization
+     - about 50,000 cells
+     - 58,817, 7,914.1 um2, 58.7%
+     - 57,992, 7,828.9 um2, 58.3%
+   * - SLVT share
+     - 35%
+     - 14.3%
+     - 13.9%
+   * - First fill after TILE_START
+     - the next cycle (DR-05), at most 1 edge
+     - 1 edge
+     - 2 edges
+   * - Stream of one-fill full tiles
+     - at least 1.0 pixel per lane per cycle
+     - 1.0000
+     - 0.9846
+   * - Power on the workload
+     - reported
+     - 64.2 mW, on the patched testbench's longer workload
+     - 66.1 mW
+   * - Coverage, mutants
+     - 90%; 85% and 70%
+     - 100% lines, 99.8% branches; 90% and 90%
+     - 100% lines, 99.7% branches; 90% and 90%
+   * - ECO size
+     - goals of signoff/comp_slice_eco1.toml
+     - 1,081 cells added (at most 1,163), 155 removed (599), 0 moved (0), 1,913 nets rerouted (2,509)
+     - not applicable
+
+The first-fill and short-tile figures of release 1.0 are the patched testbench's on the 1.0 RTL.
+
+Views
+-----
+
+The views were written by ``make handoff`` from run 12's ECO database (build/eco1/final/comp_slice.odb, SHA-256 52a73d69046bd8470c667e3cf47d2547aea2ea4c73d5e72863b8e095edd66543), and its manifest (``comp_slice_manifest.txt``) lists them with their size and SHA-256:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``comp_slice.gds``
+     - 78,034,642
+     - fd3b5b6889db03e520d1114de596271fd74ba770d0b98115bee7070044104a74
+   * - ``comp_slice.lef``
+     - 66,873
+     - 71471c57809e2f86f34f2dc770d79b7aa2da27507c39f44d3079c2be4b772808
+   * - ``comp_slice.v``
+     - 6,722,114
+     - 848018ef6dd200e8b13dc4d08de5a1a6a7a782b08452ac81a3b9c75e4e2e77ff
+   * - ``comp_slice_lvs.v``
+     - 11,348,812
+     - d3658c56a854ff7833af90b1b5b5c5863105751fb2099d169e46a8dcf7486239
+   * - ``comp_slice.spef``
+     - 90,019,289
+     - e300c2537f0e02365ce2e745ec585df7a2f7b5416d731f6a01ee53ac2124bfd8
+   * - ``comp_slice_scan.txt``
+     - 406,307
+     - 4b427129f36b41d86b7ac9a25a00e08012f040c7eda9dce5c38b38b1e1d4c56e
+   * - ``comp_slice_func_ss.lib``
+     - 322,111
+     - 841d21cfcd96bcfb7508e157e127ff38fc58184e2c719f52520afe87d9e7b61d
+   * - ``comp_slice_func_ss_early.lib``
+     - 322,117
+     - 74644a6432fde113b0b6535a4e82886f904f2d1e5a6509c8f1db0d73694c4d3f
+   * - ``comp_slice_func_ss.sdc``
+     - 3,433
+     - aeb5281c01a9338c79392cd27a1079aaaccd0d5a4bf6df6a17232746b18edf9d
+   * - ``comp_slice_func_ff.lib``
+     - 321,417
+     - 43f0bd9a5776e62964bedc44842381583f4282921ab18e3231c8f7f3d37b4a4f
+   * - ``comp_slice_func_ff_early.lib``
+     - 321,423
+     - 11b641a64e27b0031213242ba7f18b90c084abfe63e0aa77ccce8187044eb52b
+   * - ``comp_slice_func_ff.sdc``
+     - 3,444
+     - 14cb797d051b4a313f8b4b51d7d9b5d26abba8417bc8f46b198403bfeb240080
+   * - ``comp_slice_shift_ss.lib``
+     - 322,593
+     - 5cee81ebfe8c6af406a34392c309e847365314bf09a44d350e9b56726244f7d4
+   * - ``comp_slice_shift_ss_early.lib``
+     - 322,599
+     - 95a11084ce4ecc44a24f95a19359005fdeaecccf650a4f9434303b34e03df3be
+   * - ``comp_slice_shift_ss.sdc``
+     - 2,526
+     - 7293b95144794e760f1c0f3ecdf271314c5a3a75985d1f5086a13ac902270218
+   * - ``comp_slice_shift_ff.lib``
+     - 321,899
+     - 5af1462fe99c651731a9940b2ae13fd987acc9843ad296505afa7ccb06d3eb2c
+   * - ``comp_slice_shift_ff_early.lib``
+     - 321,905
+     - 02100991216f619af93a009985fb728bf2052d0fce35b9dff893eaa8cdcf19d0
+   * - ``comp_slice_shift_ff.sdc``
+     - 2,535
+     - 059f1fd32708b7dc13b2d2fe110c335711640d7a74a4bc642a9fcfa607b380c2
+
+Every view differs from release 1.0's. The abstract keeps the pins, the supply pins and the size of release 1.0's, and only its blockage rectangles differ: they start at y = 0.037 um, where release 1.0's start at 0.085 um, since the abstract takes their extent from the routed shapes. The scan description keeps the chains, their lengths and their order, and gives other buffer counts. To check a delivery, compare the output of ``sha256sum`` and ``stat -c %s`` of each file with its row.
+
+Open items
+----------
+
+signoff/pending holds no row, and the release check found nothing open. These are the limits of release 1.1 that you should know, besides those of release 1.0 below that still stand (the clock tree, SRAM views, drop share, port budgets and the dates in the SPEF and the GDS):
+
+- Base database. The post-CTS stage does not repeat bit for bit at 8 threads. In run 12 it flipped four hold buffers, the global route and its repairs then differed, and the rebuilt 1.0 database differs from run 10's in 790 of its cells (689 of the rebuild's) and in its routing. Both sign off, but release 1.1 is ECO 1 on that rebuild, not on the database of the delivered release 1.0, so its views differ from 1.0's far beyond the ECO's cells. Outline, pins, their order and the clock tree are those of 1.0, and the views must be taken as one set.
+- Rebuilding 1.1. signoff/comp_slice_eco1.toml names the swept gates, among them one repair buffer (``rebuffer9018``), as they are in run 12's rebuild of 1.0. Another rebuild can give the released cones other repair buffers, and the frozen check then fails until the names are taken from the ECO stage's "swept" lines. ``make signoff`` from a clean checkout therefore repeats release 1.1 only while the post-CTS stage repeats run 12's result.
+- Setup margin. The worst setup path is released logic from ``u_bank_seq.pipe_group[1]``, whose register also drives a new load, with +2.2 ps at SS. The ECO may change only its own cells and buffers, so it does not repair released paths.
+- DRC coverage. The sign-off draw reached 14 of the 42 windows that hold ECO cells; three seeded draws of the same GDS (``--seed`` 1 to 3) passed and bring that to 37. The five windows left, (1,6), (1,7), (1,8), (6,5) and (9,6) counted as column and row from the lower left corner, hold 47 of the 1,081 added cells and have not been checked with the DRC deck. The other windows of the 1.1 GDS were checked only where these four draws reached them, since the twelve further draws of release 1.0 read run 10's GDS.
+- Timing models. The setup and hold arcs carry the block's OCV, and the model check holds each of them within 1 ps of the derated block. Setup and hold are still single values for a 0 ps input transition.
+- No top-level tool has read the views, and no top has placed the block in either orientation.
+- Flow. The ECO's detailed routes take 20 to 30 minutes each, because the router works over the whole block for a few hundred nets. The ECO stage's retry after DRT-1231 has never been needed in a run. make's ECO targets cannot run side by side, since they share the content stamp of the patched sources.
+
+
+Release 1.0
+===========
+
+Release 1.0 is the first release, a block of 57,992 cells.
+
+Release
+-------
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +224,7 @@ The run started at commit 142772c and was fast-forwarded to 051fc62 during detai
 
 
 Figures
-=======
+-------
 
 Every figure is from run 10. Sign-off figures are at its corners: SS (0.63 V, 100 C) for setup, SS, TT and FF for hold, TT for power and IR drop.
 
@@ -78,7 +271,7 @@ Every figure is from run 10. Sign-off figures are at its corners: SS (0.63 V, 10
 
 
 Views
-=====
+-----
 
 The views were written by ``make handoff`` from run 10's final database, and its manifest (``comp_slice_manifest.txt``) lists them with their size and SHA-256:
 
@@ -148,7 +341,7 @@ The database they were written from (build/flow/final/comp_slice.odb of run 10) 
 
 
 Open items
-==========
+----------
 
 signoff/pending holds no row, and the release check found nothing open. These are the limits of the release that you should know:
 
@@ -165,7 +358,7 @@ signoff/pending holds no row, and the release check found nothing open. These ar
 
 
 Corrections after release
-=========================
+-------------------------
 
 The views are unchanged. After they went to the top, these statements of the 1.0 documents were corrected:
 

@@ -136,3 +136,13 @@ Each run that decided something has a short record beside this table, with its l
      - 0 in each of the ECO's routes; sign-off DRC none beyond a stock block's
      - 7,919.8
      - 11-eco1-trial.rst
+   * - 12
+     - 3a2f6f8 (started at 95448c4), RTL 0ccb3b6 with eco/eco1
+     - release 1.1: 1.0 rebuilt and signed off, ECO 1 applied, its GDS, sign-off, hand-off views, release check
+     - +2.2 (sign-off, extracted; +7.1 on the 1.0 rebuild)
+     - 0.00
+     - +7.0 (sign-off, FF)
+     - 0 (1.0 rebuild)
+     - 0 in every route; sign-off DRC none beyond a stock block's
+     - 7,914.1
+     - 12-release-1.1.rst
