@@ -26,6 +26,7 @@ help:
 	@echo "make model           Murphi models (outside CI)"
 	@echo "make synth | floorplan | pdn | scan | slices | gpl | place | cts | postcts | grt | drt | eco | final | gds"
 	@echo "make picture         layout pictures of the placed and the final database"
+	@echo "make fingerprint-check | eco1-fingerprint-check   every stage's database against the committed release build"
 	@echo "make handoff         hand-off views from the final database"
 	@echo "make signoff         the flow to GDS, every sign-off check, then the own checks below"
 	@echo "make check-floorplan | check-slices | check-insertion | check-vt | scan-shift | reset-four-state"

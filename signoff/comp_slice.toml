@@ -11,6 +11,11 @@ synth = "$flow/synth.v"
 odb = "$flow/final/comp_slice.odb"
 gds = "$flow/final/comp_slice.gds"
 
+# Every stage's database as the release build made it (flow/scripts/fingerprint.sh)
+[[rebuilt]]
+committed = "signoff/fingerprints/flow/*.txt"
+built = "$flow/fingerprints/*.txt"
+
 # Modes
 [[mode]]
 name = "func"

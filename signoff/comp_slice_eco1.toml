@@ -12,6 +12,16 @@ synth = "$eco/synth.v"
 odb = "$eco/final/comp_slice.odb"
 gds = "$eco/final/comp_slice.gds"
 
+# Every stage's database as the release build made it, the release database of 1.0 first
+# (flow/scripts/fingerprint.sh)
+[[rebuilt]]
+committed = "signoff/fingerprints/flow/*.txt"
+built = "$flow/fingerprints/*.txt"
+
+[[rebuilt]]
+committed = "signoff/fingerprints/eco1/*.txt"
+built = "$eco/fingerprints/*.txt"
+
 # Modes
 [[mode]]
 name = "func"

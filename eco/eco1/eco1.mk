@@ -9,7 +9,8 @@ ECO1_PATCHES = eco/eco1/rtl.patch eco/eco1/bench.patch
 ECO1_FROZEN = rtl tb tests model design.json
 ECO1_STAMPS = $(ECO1_DIR)/stamps
 
-.PHONY: eco1-src eco1-synth eco1-cones eco1 eco1-gds eco1-design eco1-bench eco1-bench-fault eco1-function eco1-signoff eco1-signoff-tool eco1-signoff-own
+.PHONY: eco1-src eco1-synth eco1-cones eco1 eco1-gds eco1-design eco1-bench eco1-bench-fault eco1-function eco1-signoff eco1-signoff-tool eco1-signoff-own \
+	eco1-start-check eco1-fingerprint-check
 
 eco1-src: $(ECO1_STAMPS)/src.done
 eco1-synth: $(ECO1_SYNTH)
@@ -21,8 +22,8 @@ eco1-design: $(ECO1_DIR)/design.json
 # Stamp the frozen sources and the patches by content
 $(ECO1_STAMPS)/src.sum: FORCE
 	@mkdir -p $(@D)
-	@find $(ECO1_FROZEN) $(ECO1_PATCHES) -type f | LC_ALL=C sort | xargs sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco1: frozen sources or patches changed"; fi
+	@find $(ECO1_FROZEN) $(ECO1_PATCHES) -type f | LC_ALL=C sort | xargs sha256sum > $@.$$$$
+	@if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "eco1: frozen sources or patches changed"; fi
 
 # Copy the frozen sources and apply the patches
 $(ECO1_STAMPS)/src.done: $(ECO1_STAMPS)/src.sum
@@ -52,33 +53,64 @@ $(ECO1_DIR)/design.json: $(ECO1_STAMPS)/src.done
 $(ECO1_SYNTH): $(ECO1_STAMPS)/src.done
 	$(MAKE) --no-print-directory synth FLOW_DIR=$(ECO1_DIR)/synth RTL_DIR=$(ECO1_SRC)/rtl
 	cmp -s $(ECO1_DIR)/synth/synth.v $@ || cp $(ECO1_DIR)/synth/synth.v $@
+	$(call eco1_fingerprint,synth)
 
 # Write the fan-in cones of the changed registers from the patched netlist
 # Each step below reruns when the content of its inputs changes, not their dates.
 $(ECO1_STAMPS)/cones.sum: $(ECO1_SYNTH) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO1_SYNTH) eco/eco1/registers.txt flow/scripts/eco_cones.tcl | sed 's| $(ECO1_DIR)/| |' > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco1: inputs of the cones changed"; fi
+	@sha256sum $(ECO1_SYNTH) eco/eco1/registers.txt flow/scripts/eco_cones.tcl | sed 's| $(ECO1_DIR)/| |' > $@.$$$$
+	@if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "eco1: inputs of the cones changed"; fi
 
 $(ECO1_DIR)/cones.tcl: $(ECO1_STAMPS)/cones.sum
 	@mkdir -p $(ECO1_DIR)/logs
 	ECO_NETLIST=$(ECO1_SYNTH) ECO_REGISTERS=eco/eco1/registers.txt ECO_OUTPUT=$@ \
 		bash -o pipefail -c '$(OPENROAD_RUN) flow/scripts/eco_cones.tcl 2>&1 | tee $(ECO1_DIR)/logs/cones.log' || { rm -f $@; exit 1; }
 
+# Fingerprint an ECO stage's database
+ECO1_FINGERPRINTS = $(ECO1_DIR)/fingerprints
+ECO1_STAGES := synth eco_route eco_repair eco final gds
+define eco1_fingerprint
+	@mkdir -p $(ECO1_FINGERPRINTS)
+	bash flow/scripts/fingerprint.sh $(1) $(or $(2),$@) $(ECO1_FINGERPRINTS)/$(1).txt || { rm -f $@; exit 1; }
+endef
+
+# Check that the start database is the committed release database before the ECO touches it
+# On a difference, the flow's own fingerprints name the first stage where the build went another way.
+ECO1_START_DB ?= $(FINAL_DIR)/comp_slice.odb
+
+eco1-start-check:
+	@mkdir -p $(ECO1_FINGERPRINTS)
+	bash flow/scripts/fingerprint.sh final $(ECO1_START_DB) $(ECO1_DIR)/start_fingerprint.txt
+	@if cmp -s $(ECO1_DIR)/start_fingerprint.txt $(FLOW_COMMITTED_FINGERPRINTS)/final.txt; then \
+		echo "eco1: the start database $(ECO1_START_DB) is the committed release database"; \
+	else \
+		echo "eco1: ERROR the start database $(ECO1_START_DB) is not the committed release database"; \
+		diff $(FLOW_COMMITTED_FINGERPRINTS)/final.txt $(ECO1_DIR)/start_fingerprint.txt || true; \
+		bash flow/scripts/fingerprint_compare.sh $(FLOW_COMMITTED_FINGERPRINTS) $(FLOW_FINGERPRINTS) $(FLOW_STAGES) || true; \
+		exit 1; \
+	fi
+
+# Compare every ECO stage's fingerprint with the committed ones
+eco1-fingerprint-check:
+	bash flow/scripts/fingerprint_compare.sh signoff/fingerprints/eco1 $(ECO1_FINGERPRINTS) $(ECO1_STAGES)
+
 # Stamp the ECO stage's inputs: the cones, the released database's stamps and the scripts
 $(ECO1_STAMPS)/eco.sum: $(ECO1_DIR)/cones.tcl $(FLOW_STAMPS)/final.sum FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(ECO1_DIR)/cones.tcl $(FLOW_STAMPS)/final.sum flow/scripts/eco_functional.tcl flow/scripts/route_check.tcl \
-		$(FLOW_TCL) | sed 's| $(ECO1_DIR)/| |; s| $(FLOW_DIR)/| |' > $@.new
-	@echo "THREADS=$(FLOW_THREADS)" >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco1: inputs of the ECO stage changed"; fi
+		$(FLOW_TCL) | sed 's| $(ECO1_DIR)/| |; s| $(FLOW_DIR)/| |' > $@.$$$$
+	@echo "THREADS=$(FLOW_THREADS)" >> $@.$$$$
+	@if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "eco1: inputs of the ECO stage changed"; fi
 
 # Apply the cones to the released database, place, repair and route them
 $(ECO1_DIR)/eco_route.odb: $(ECO1_STAMPS)/eco.sum | $(FINAL_DIR)/comp_slice.odb
 	@mkdir -p $(ECO1_DIR)/logs
+	$(MAKE) --no-print-directory eco1-start-check ECO1_START_DB=$(FINAL_DIR)/comp_slice.odb
 	@echo "eco1: patching $(FINAL_DIR)/comp_slice.odb"
 	FLOW_DIR=$(ECO1_DIR) ECO_INPUT=$(FINAL_DIR)/comp_slice.odb ECO_PATCH=$(ECO1_DIR)/cones.tcl \
 		ECO_PREFIX=eco1_ bash -o pipefail -c '$(OPENROAD_RUN) flow/scripts/eco_functional.tcl 2>&1 | tee $(ECO1_DIR)/logs/eco.log' || { rm -f $@; exit 1; }
+	$(call eco1_fingerprint,eco_route)
 
 # Time the routed patch on its own extraction, repair the new logic if needed, put the fill back
 # Then swap the ECO's own cells on any path still failing to SLVT, which moves no wire
@@ -88,23 +120,29 @@ $(ECO1_DIR)/eco.odb: $(ECO1_DIR)/eco_route.odb flow/scripts/eco_functional_repai
 		bash -o pipefail -c '$(OPENROAD_RUN) flow/scripts/extract.tcl 2>&1 | tee $(ECO1_DIR)/logs/eco_extract.log' || { rm -f $@; exit 1; }
 	FLOW_DIR=$(ECO1_DIR) ECO_PREFIX=eco1_ \
 		bash -o pipefail -c '$(OPENROAD_RUN) flow/scripts/eco_functional_repair.tcl 2>&1 | tee $(ECO1_DIR)/logs/eco_repair.log' || { rm -f $@; exit 1; }
+	$(call eco1_fingerprint,eco_repair,$(ECO1_DIR)/eco_filled.odb)
 	ECO_INPUT=$(ECO1_DIR)/eco_filled.odb ECO_SPEF=$(ECO1_DIR)/eco_filled.spef \
 		bash -o pipefail -c '$(OPENROAD_RUN) flow/scripts/extract.tcl 2>&1 | tee $(ECO1_DIR)/logs/eco_filled_extract.log' || { rm -f $@; exit 1; }
 	FLOW_DIR=$(ECO1_DIR) ECO_START=$(FINAL_DIR)/comp_slice.odb \
 		bash -o pipefail -c '$(OPENROAD_RUN) flow/scripts/eco_functional_vt.tcl 2>&1 | tee $(ECO1_DIR)/logs/eco_vt.log' || { rm -f $@; exit 1; }
+	$(call eco1_fingerprint,eco)
 
 # Fill, extract and report as the frozen final stage does
 $(ECO1_DB): $(ECO1_DIR)/eco.odb flow/scripts/final.tcl flow/scripts/timing_report.tcl
 	FLOW_DIR=$(ECO1_DIR) bash -o pipefail -c '$(OPENROAD_RUN) flow/scripts/final.tcl 2>&1 | tee $(ECO1_DIR)/logs/final.log' || { rm -f $@; exit 1; }
+	$(call eco1_fingerprint,final)
 
 # Stream out as the frozen flow does
 ECO1_ORFS_RESULTS = $(ECO1_DIR)/results/asap7/comp_slice/base
 
-$(ECO1_FINAL)/comp_slice.gds: $(ECO1_DB)
+$(ECO1_FINAL)/comp_slice.gds: $(ECO1_DB) flow/scripts/gds_clear_dates.py
 	mkdir -p $(ECO1_ORFS_RESULTS) $(ECO1_DIR)/logs/asap7/comp_slice/base $(ECO1_DIR)/objects/asap7/comp_slice/base
 	cp $(ECO1_FINAL)/comp_slice.def $(ECO1_ORFS_RESULTS)/6_final.def
 	$(ORFS_MAKE) WORK_HOME=$(abspath $(ECO1_DIR)) do-klayout_tech do-klayout do-gds-merged 2>&1 | tee $(ECO1_DIR)/logs/gds.log
-	cp $(ECO1_ORFS_RESULTS)/6_1_merged.gds $@
+	cp $(ECO1_ORFS_RESULTS)/6_1_merged.gds $@.new
+	python3 flow/scripts/gds_clear_dates.py $@.new
+	mv $@.new $@
+	$(call eco1_fingerprint,gds)
 
 # Run the patched testbench on the patched RTL, at both lane counts
 eco1-bench: $(ECO1_STAMPS)/src.done

@@ -29,15 +29,25 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $output
 
+# Clear the date
+# write_spef stamps the time of writing, and a view must have the same bytes when it is built again.
+exec sed -i {1,20s/^\*DATE ".*"$/*DATE ""/} $output
+
 # Report the parasitics
 set stream [open $output]
 set nets 0
+set dates {}
 while {[gets $stream line] >= 0} {
     if {[string match {\*D_NET *} $line]} {
         incr nets
+    } elseif {[string match {\*DATE *} $line]} {
+        lappend dates $line
     }
 }
 close $stream
+if {$dates ne [list {*DATE ""}]} {
+    error "$output has the date lines {$dates}, where one empty date was expected"
+}
 if {$nets < $routed} {
     error "$output holds $nets nets of the $routed routed ones"
 }

@@ -25,22 +25,8 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 
 # Legalize around the fixed slice registers
+# The cells are mirrored in a session of their own (flow/scripts/mirror.tcl).
 detailed_placement
-optimize_mirroring
-global_connect
-check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
-write_db $flow_dir/placed.odb
-write_def $flow_dir/placed.def
-
-# Report functional timing at SS with an ideal clock
-set_case_analysis 0 [get_ports scan_en]
-estimate_parasitics -placement
-report_design_area
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -group_path_count 10 -format end
-report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
+write_db $flow_dir/place_legal.odb

@@ -26,19 +26,6 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 set_case_analysis 0 [get_ports scan_en]
 
 # Legalize
+# The cells are mirrored in a session of their own (flow/scripts/mirror.tcl).
 detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
-write_db $flow_dir/postcts.odb
-
-# Report timing at both corners with placement parasitics
-estimate_parasitics -placement
-report_design_area
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -corner slow -group_path_count 10 -format end
-report_checks -path_delay min -corner fast -group_path_count 10 -format end
-report_checks -path_delay max -corner slow -format full_clock_expanded -fields {fanout cap slew} -digits 1
+write_db $flow_dir/postcts_legal.odb
