@@ -55,8 +55,8 @@ endef
 define content_stamp
 $(FLOW_STAMPS)/$(1).sum: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2) | sed 's| $(FLOW_DIR)/| |'; echo "LANES=$(LANES) THREADS=$(FLOW_THREADS)"; } > $$@.$$$$$$$$
-	@if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; echo "flow: inputs of $(1) changed"; fi
+	@new=$$@.$$$$$$$$; { sha256sum $(2) | sed 's| $(FLOW_DIR)/| |'; echo "LANES=$(LANES) THREADS=$(FLOW_THREADS)"; } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "flow: inputs of $(1) changed"; fi
 endef
 
 $(eval $(call content_stamp,synth,$(sort $(wildcard $(RTL_DIR)/*.v)) flow/config.mk flow/scripts/synth_names.tcl flow/scripts/count_cells.tcl))

@@ -22,8 +22,8 @@ eco1-design: $(ECO1_DIR)/design.json
 # Stamp the frozen sources and the patches by content
 $(ECO1_STAMPS)/src.sum: FORCE
 	@mkdir -p $(@D)
-	@find $(ECO1_FROZEN) $(ECO1_PATCHES) -type f | LC_ALL=C sort | xargs sha256sum > $@.$$$$
-	@if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "eco1: frozen sources or patches changed"; fi
+	@new=$@.$$$$; find $(ECO1_FROZEN) $(ECO1_PATCHES) -type f | LC_ALL=C sort | xargs sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "eco1: frozen sources or patches changed"; fi
 
 # Copy the frozen sources and apply the patches
 $(ECO1_STAMPS)/src.done: $(ECO1_STAMPS)/src.sum
@@ -59,8 +59,8 @@ $(ECO1_SYNTH): $(ECO1_STAMPS)/src.done
 # Each step below reruns when the content of its inputs changes, not their dates.
 $(ECO1_STAMPS)/cones.sum: $(ECO1_SYNTH) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO1_SYNTH) eco/eco1/registers.txt flow/scripts/eco_cones.tcl | sed 's| $(ECO1_DIR)/| |' > $@.$$$$
-	@if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "eco1: inputs of the cones changed"; fi
+	@new=$@.$$$$; sha256sum $(ECO1_SYNTH) eco/eco1/registers.txt flow/scripts/eco_cones.tcl | sed 's| $(ECO1_DIR)/| |' > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "eco1: inputs of the cones changed"; fi
 
 $(ECO1_DIR)/cones.tcl: $(ECO1_STAMPS)/cones.sum
 	@mkdir -p $(ECO1_DIR)/logs
@@ -98,10 +98,10 @@ eco1-fingerprint-check:
 # Stamp the ECO stage's inputs: the cones, the released database's stamps and the scripts
 $(ECO1_STAMPS)/eco.sum: $(ECO1_DIR)/cones.tcl $(FLOW_STAMPS)/final.sum FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO1_DIR)/cones.tcl $(FLOW_STAMPS)/final.sum flow/scripts/eco_functional.tcl flow/scripts/route_check.tcl \
-		$(FLOW_TCL) | sed 's| $(ECO1_DIR)/| |; s| $(FLOW_DIR)/| |' > $@.$$$$
-	@echo "THREADS=$(FLOW_THREADS)" >> $@.$$$$
-	@if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; echo "eco1: inputs of the ECO stage changed"; fi
+	@new=$@.$$$$; sha256sum $(ECO1_DIR)/cones.tcl $(FLOW_STAMPS)/final.sum flow/scripts/eco_functional.tcl flow/scripts/route_check.tcl \
+		$(FLOW_TCL) | sed 's| $(ECO1_DIR)/| |; s| $(FLOW_DIR)/| |' > $$new; \
+	echo "THREADS=$(FLOW_THREADS)" >> $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "eco1: inputs of the ECO stage changed"; fi
 
 # Apply the cones to the released database, place, repair and route them
 $(ECO1_DIR)/eco_route.odb: $(ECO1_STAMPS)/eco.sum | $(FINAL_DIR)/comp_slice.odb
