@@ -4,6 +4,7 @@ source flow/settings.tcl
 source flow/scripts/corners.tcl
 source flow/scripts/constraints.tcl
 source flow/scripts/route_check.tcl
+source flow/scripts/eco_released.tcl
 set flow_dir $::env(FLOW_DIR)
 set prefix $::env(ECO_PREFIX)
 set output $flow_dir/eco_filled.odb
@@ -66,17 +67,86 @@ foreach line [split $checks \n] {
 }
 puts "eco_repair: $violations slew or capacitance violations, [dict size $overloaded] on released nets with new loads"
 
+# Find the registers whose released paths the new loads slow by more than the ECO's setup margin
+# The slack before the ECO comes from the released database and its extraction
+# (flow/scripts/eco_released_slack.tcl).
+set excluded $new_cells
+foreach name $endpoint_names {
+    dict set excluded $name 1
+}
+set costly {}
+set stream [open $flow_dir/released_slack.tcl]
+foreach line [split [read $stream] \n] {
+    if {[lindex $line 0] ne "released_slack"} {
+        continue
+    }
+    lassign $line -> name before
+    set now [released_slack $name $excluded slow]
+    if {$now ne "" && $before - $now > $eco_setup_margin} {
+        dict set costly $name [list $before $now]
+        puts [format "eco_repair: released paths from %s lose %.1f ps (%.1f ps before the ECO, %.1f ps now)" \
+            $name [expr {$before - $now}] $before $now]
+    }
+}
+close $stream
+puts "eco_repair: [dict size $costly] registers whose released paths lose more than $eco_setup_margin ps"
+
 # Repair the new logic when a target is missed
 # As before routing, only the ECO's own cells may be resized and only its own nets buffered.
-if {$setup_slack < 0 || $hold_slow < $eco_hold_target || $hold_fast < $eco_hold_target || $violations > 0} {
+if {$setup_slack < 0 || $hold_slow < $eco_hold_target || $hold_fast < $eco_hold_target || $violations > 0
+        || [dict size $costly] > 0} {
     set_routing_layers -signal $signal_route_layers -clock $clock_route_layers
     global_route -start_incremental
+
+    # Move the new loads of such a register to a buffered copy of its output
+    # A released register's output pin is weak, and each load and its wire slow every released
+    # path from it (run 12: pipe_group[1] lost 4.9 ps with one buffer added to its output). The
+    # register's output feeds buffers of its own, and a load on the strongest of them costs the
+    # released paths little. The new loads get a buffer, or an inverter where the copy is inverted.
+    # The register's net loses its new loads and is routed again.
+    set isolated {}
+    set released_touched {}
+    dict for {name slacks} $costly {
+        set register [$block findInst $name]
+        set net [[$register findITerm QN] getNet]
+        set new_loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "INPUT" && [dict exists $new_cells [[$iterm getInst] getName]]} {
+                lappend new_loads $iterm
+            }
+        }
+        lassign [buffered_copy $net $new_cells] copy inverted drive
+        if {$copy eq "" || [llength $new_loads] == 0} {
+            puts "eco_repair: $name has no buffered copy of its output at BUFx4 or above, its new loads stay"
+            continue
+        }
+        set number [expr {[dict size $isolated] + 1}]
+        set master [expr {$inverted ? "INVx2_ASAP7_75t_SL" : "BUFx2_ASAP7_75t_SL"}]
+        set tap [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}tap_$number]
+        set tapped [odb::dbNet_create $block ${prefix}tap_net_$number]
+        [$tap findITerm A] connect $copy
+        [$tap findITerm Y] connect $tapped
+        foreach iterm $new_loads {
+            $iterm disconnect
+            $iterm connect $tapped
+        }
+        foreach iterm [$copy getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+            }
+        }
+        $tap setLocation $x $y
+        $tap setPlacementStatus PLACED
+        dict set isolated "$name tap" $tap
+        dict set released_touched [$net getName] $net
+        puts [format "eco_repair: %s's %d new loads move to %s %s on %s (x%d driver)" \
+            $name [llength $new_loads] [expr {$inverted ? "an inverter" : "a buffer"}] [$tap getName] [$copy getName] $drive]
+    }
 
     # Give a buffer to the new loads of a released register whose released paths now fail
     # The new cones read some released registers again (the sequencer's scoreboard), and their
     # loads and wire can slow a released path from that register past its slack. A buffer
     # before the new loads leaves the released net as it was, apart from the buffer's input.
-    set isolated {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
         set end_inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path_end endpoint]]]
         set start_inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path_end startpoint]]]
@@ -238,6 +308,9 @@ if {$setup_slack < 0 || $hold_slow < $eco_hold_target || $hold_fast < $eco_hold_
                 dict set touched [$net getName] $net
             }
         }
+    }
+    dict for {name net} $released_touched {
+        dict set touched $name $net
     }
     dict for {name net} $touched {
         set wire [$net getWire]

@@ -4,7 +4,7 @@
 # usage: fingerprint.sh STAGE INPUT OUTPUT
 # A database is fingerprinted by the DEF that OpenROAD writes from it, which holds no date, with
 # a checksum for each section so that a difference shows which part moved. Any other file
-# (netlist, GDS) is fingerprinted by its bytes.
+# (netlist, GDS) is fingerprinted by its bytes. The floorplan has no special nets yet.
 set -euo pipefail
 stage=$1
 input=$2
@@ -39,8 +39,8 @@ fi
         for section in COMPONENTS PINS SPECIALNETS NETS; do
             count=$(awk -v section="$section" '$1 == section && $3 == ";" { print $2; exit }' "$content")
             if [ -z "$count" ]; then
-                echo "fingerprint: ERROR $stage: the DEF of $input has no $section section" >&2
-                exit 1
+                echo "$(echo "$section" | tr A-Z a-z) absent"
+                continue
             fi
             digest=$(awk -v section="$section" '$1 == section && $3 == ";" { inside = 1 } inside { print } inside && $1 == "END" && $2 == section { exit }' \
                 "$content" | sha256sum | cut -d' ' -f1)
