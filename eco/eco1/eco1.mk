@@ -112,10 +112,14 @@ $(ECO1_DIR)/eco_route.odb: $(ECO1_STAMPS)/eco.sum | $(FINAL_DIR)/comp_slice.odb
 		ECO_PREFIX=eco1_ bash -o pipefail -c '$(OPENROAD_RUN) flow/scripts/eco_functional.tcl 2>&1 | tee $(ECO1_DIR)/logs/eco.log' || { rm -f $@; exit 1; }
 	$(call eco1_fingerprint,eco_route)
 
-# Time the routed patch on its own extraction, repair the new logic if needed, put the fill back
+# Record the released slack from the registers that the patch reads, time the routed patch on its
+# own extraction, repair the new logic and the released paths that it slowed, put the fill back
 # Then swap the ECO's own cells on any path still failing to SLVT, which moves no wire
 $(ECO1_DIR)/eco.odb: $(ECO1_DIR)/eco_route.odb flow/scripts/eco_functional_repair.tcl flow/scripts/eco_functional_vt.tcl \
-		flow/scripts/extract.tcl
+		flow/scripts/extract.tcl flow/scripts/eco_released.tcl flow/scripts/eco_released_slack.tcl
+	ECO_INPUT=$(FINAL_DIR)/comp_slice.odb ECO_SPEF=$(FINAL_SPEF) ECO_PATCH=$(ECO1_DIR)/cones.tcl \
+		ECO_OUTPUT=$(ECO1_DIR)/released_slack.tcl \
+		bash -o pipefail -c '$(OPENROAD_RUN) flow/scripts/eco_released_slack.tcl 2>&1 | tee $(ECO1_DIR)/logs/eco_released_slack.log' || { rm -f $@; exit 1; }
 	ECO_INPUT=$(ECO1_DIR)/eco_route.odb ECO_SPEF=$(ECO1_DIR)/eco_route.spef \
 		bash -o pipefail -c '$(OPENROAD_RUN) flow/scripts/extract.tcl 2>&1 | tee $(ECO1_DIR)/logs/eco_extract.log' || { rm -f $@; exit 1; }
 	FLOW_DIR=$(ECO1_DIR) ECO_PREFIX=eco1_ \

@@ -67,14 +67,17 @@ foreach line [split $checks \n] {
 }
 puts "eco_repair: $violations slew or capacitance violations, [dict size $overloaded] on released nets with new loads"
 
-# Find the registers whose released paths the new loads slow by more than the ECO's setup margin
-# The slack before the ECO comes from the released database and its extraction
+# Find the registers whose released paths the new loads take below the flow's setup margin
+# The ECO may spend a released path's slack down to the margin that the flow built 1.0 to. A
+# path that ends below it, and that lost more than the ECO's own setup margin, needs its new
+# loads moved. The slack before the ECO comes from the released database and its extraction
 # (flow/scripts/eco_released_slack.tcl).
 set excluded $new_cells
 foreach name $endpoint_names {
     dict set excluded $name 1
 }
 set costly {}
+set spent 0
 set stream [open $flow_dir/released_slack.tcl]
 foreach line [split [read $stream] \n] {
     if {[lindex $line 0] ne "released_slack"} {
@@ -82,14 +85,37 @@ foreach line [split [read $stream] \n] {
     }
     lassign $line -> name before
     set now [released_slack $name $excluded slow]
-    if {$now ne "" && $before - $now > $eco_setup_margin} {
-        dict set costly $name [list $before $now]
-        puts [format "eco_repair: released paths from %s lose %.1f ps (%.1f ps before the ECO, %.1f ps now)" \
-            $name [expr {$before - $now}] $before $now]
+    if {$now eq "" || $before - $now <= $eco_setup_margin} {
+        continue
     }
+    if {$now >= $setup_margin} {
+        incr spent
+        continue
+    }
+    dict set costly $name [list $before $now]
+    puts [format "eco_repair: released paths from %s lose %.1f ps (%.1f ps before the ECO, %.1f ps now)" \
+        $name [expr {$before - $now}] $before $now]
 }
 close $stream
-puts "eco_repair: [dict size $costly] registers whose released paths lose more than $eco_setup_margin ps"
+puts "eco_repair: [dict size $costly] registers whose released paths lose more than $eco_setup_margin ps and end below\
+    $setup_margin ps, $spent more that lose as much and keep $setup_margin ps"
+
+# Move loads from a net to a new buffer or inverter driven from the source net
+# The ECO's own nets are named PREFIX*net_*, which the repairs below rely on.
+proc move_loads {source loads master x y kind number} {
+    global block prefix
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}${kind}_$number]
+    set net [odb::dbNet_create $block ${prefix}${kind}_net_$number]
+    [$inst findITerm A] connect $source
+    [$inst findITerm Y] connect $net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
 
 # Repair the new logic when a target is missed
 # As before routing, only the ECO's own cells may be resized and only its own nets buffered.
@@ -100,10 +126,11 @@ if {$setup_slack < 0 || $hold_slow < $eco_hold_target || $hold_fast < $eco_hold_
 
     # Move the new loads of such a register to a buffered copy of its output
     # A released register's output pin is weak, and each load and its wire slow every released
-    # path from it (run 12: pipe_group[1] lost 4.9 ps with one buffer added to its output). The
-    # register's output feeds buffers of its own, and a load on the strongest of them costs the
-    # released paths little. The new loads get a buffer, or an inverter where the copy is inverted.
-    # The register's net loses its new loads and is routed again.
+    # path from it (run 12: pipe_group[1] lost 4.9 ps at sign-off with one buffer on its output).
+    # The register's output feeds buffers of its own, and a load on the strongest of them costs
+    # the released paths little. The new loads get a buffer there, or an inverter where the copy
+    # is inverted, and the register's net, with its new loads gone, is routed again. A register
+    # without such a copy gives its new loads one buffer beside it.
     set isolated {}
     set released_touched {}
     dict for {name slacks} $costly {
@@ -115,32 +142,31 @@ if {$setup_slack < 0 || $hold_slow < $eco_hold_target || $hold_fast < $eco_hold_
                 lappend new_loads $iterm
             }
         }
-        lassign [buffered_copy $net $new_cells] copy inverted drive
-        if {$copy eq "" || [llength $new_loads] == 0} {
-            puts "eco_repair: $name has no buffered copy of its output at BUFx4 or above, its new loads stay"
+        if {[llength $new_loads] == 0} {
+            puts "eco_repair: $name has no new loads on its output, its released paths lost slack elsewhere"
             continue
         }
         set number [expr {[dict size $isolated] + 1}]
-        set master [expr {$inverted ? "INVx2_ASAP7_75t_SL" : "BUFx2_ASAP7_75t_SL"}]
-        set tap [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}tap_$number]
-        set tapped [odb::dbNet_create $block ${prefix}tap_net_$number]
-        [$tap findITerm A] connect $copy
-        [$tap findITerm Y] connect $tapped
-        foreach iterm $new_loads {
-            $iterm disconnect
-            $iterm connect $tapped
+        lassign [buffered_copy $net $new_cells] copy inverted drive
+        if {$copy eq ""} {
+            lassign [$register getLocation] x y
+            set buffer [move_loads $net $new_loads BUFx2_ASAP7_75t_SL $x $y leaf $number]
+            dict set isolated [$net getName] $buffer
+            puts "eco_repair: $name has no buffered copy of its output at x4 or above, its [llength $new_loads] new loads get\
+                [$buffer getName] beside it"
+            continue
         }
         foreach iterm [$copy getITerms] {
             if {[$iterm isOutputSignal]} {
                 lassign [[$iterm getInst] getLocation] x y
             }
         }
-        $tap setLocation $x $y
-        $tap setPlacementStatus PLACED
-        dict set isolated "$name tap" $tap
+        set master [expr {$inverted ? "INVx2_ASAP7_75t_SL" : "BUFx2_ASAP7_75t_SL"}]
+        set tap [move_loads $copy $new_loads $master $x $y tap $number]
+        dict set isolated [$net getName] $tap
         dict set released_touched [$net getName] $net
         puts [format "eco_repair: %s's %d new loads move to %s %s on %s (x%d driver)" \
-            $name [llength $new_loads] [expr {$inverted ? "an inverter" : "a buffer"}] [$tap getName] [$copy getName] $drive]
+            $name [llength $new_loads] [expr {$inverted ? "inverter" : "buffer"}] [$tap getName] [$copy getName] $drive]
     }
 
     # Give a buffer to the new loads of a released register whose released paths now fail
@@ -171,17 +197,8 @@ if {$setup_slack < 0 || $hold_slow < $eco_hold_target || $hold_fast < $eco_hold_
             continue
         }
         set number [expr {[dict size $isolated] + 1}]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] ${prefix}leaf_$number]
-        set buffered [odb::dbNet_create $block ${prefix}leaf_net_$number]
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $buffered
-        foreach iterm $new_loads {
-            $iterm disconnect
-            $iterm connect $buffered
-        }
         lassign [$start_inst getLocation] x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
+        set buffer [move_loads $net $new_loads BUFx2_ASAP7_75t_SL $x $y leaf $number]
         dict set isolated [$net getName] $buffer
         puts [format "eco_repair: %s gets a buffer for its %d new loads (released path to %s at %.1f ps)" \
             [$start_inst getName] [llength $new_loads] [$end_inst getName] [get_property $path_end slack]]
@@ -218,16 +235,7 @@ if {$setup_slack < 0 || $hold_slow < $eco_hold_target || $hold_fast < $eco_hold_
             continue
         }
         set number [expr {[dict size $isolated] + 1}]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] ${prefix}far_$number]
-        set buffered [odb::dbNet_create $block ${prefix}far_net_$number]
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $buffered
-        foreach iterm $far_loads {
-            $iterm disconnect
-            $iterm connect $buffered
-        }
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
+        set buffer [move_loads $net $far_loads BUFx4_ASAP7_75t_R $x $y far $number]
         dict set isolated "$net_name far" $buffer
         puts "eco_repair: released net $net_name gets a buffer for its [llength $far_loads] loads more than 20 um from its driver"
     }
