@@ -44,7 +44,7 @@ handoff-1.0:
 	$(MAKE) --no-print-directory handoff HANDOFF_DB=build/flow/final/comp_slice.odb HANDOFF_DIR=build/handoff_1.0 \
 		HANDOFF_WORK=build/handoff_work_1.0
 
-.PHONY: handoff handoff-gds handoff-lef handoff-netlist handoff-lvs-netlist handoff-spef handoff-lib handoff-sdc handoff-scan \
+.PHONY: handoff-repeat-check handoff handoff-gds handoff-lef handoff-netlist handoff-lvs-netlist handoff-spef handoff-lib handoff-sdc handoff-scan \
 	handoff-check handoff-check-fault handoff-lvs-fault handoff-models-fault handoff-ocv-fault handoff-derates handoff-always
 
 # Run the sessions one at a time, so that the hand-off takes four threads at most
@@ -229,3 +229,14 @@ $(HANDOFF_WORK)/derates_%.txt: $(HANDOFF_WORK)/database.sum $(HANDOFF_TIMING_INP
 		flow/scripts/handoff_derates.tcl $(HANDOFF_CORNER_TCL) $(HANDOFF_CONSTRAINTS)
 	$(call handoff_session,flow/scripts/handoff_derates.tcl,derates_$*,HANDOFF_MODE=$(call handoff_mode,$*) \
 		HANDOFF_CORNER=$(call handoff_corner,$*) HANDOFF_MODEL=$(HANDOFF_DIR)/comp_slice_$*.lib HANDOFF_OUTPUT=$@)
+
+# Compare the manifest with the committed one of the release build
+HANDOFF_COMMITTED_MANIFEST := signoff/fingerprints/handoff/comp_slice_manifest.txt
+
+handoff-repeat-check:
+	@test -f $(HANDOFF_MANIFEST) || { echo "handoff: ERROR no manifest $(HANDOFF_MANIFEST); run make handoff first"; exit 1; }
+	@if cmp -s $(HANDOFF_COMMITTED_MANIFEST) $(HANDOFF_MANIFEST); then \
+		echo "handoff: every view's size and SHA-256 equal the release build's ($(HANDOFF_COMMITTED_MANIFEST))"; \
+	else \
+		echo "handoff: ERROR the views differ from the release build's:"; diff $(HANDOFF_COMMITTED_MANIFEST) $(HANDOFF_MANIFEST); exit 1; \
+	fi

@@ -124,15 +124,13 @@ if {$setup_slack < 0 || $hold_slow < $eco_hold_target || $hold_fast < $eco_hold_
     set_routing_layers -signal $signal_route_layers -clock $clock_route_layers
     global_route -start_incremental
 
-    # Move the new loads of such a register to a buffered copy of its output
-    # A released register's output pin is weak, and each load and its wire slow every released
-    # path from it (run 12: pipe_group[1] lost 4.9 ps at sign-off with one buffer on its output).
-    # The register's output feeds buffers of its own, and a load on the strongest of them costs
-    # the released paths little. The new loads get a buffer there, or an inverter where the copy
-    # is inverted, and the register's net, with its new loads gone, is routed again. A register
-    # without such a copy gives its new loads one buffer beside it.
+    # Give the new loads of such a register one buffer beside it
+    # A released register's output pin is weak, and each new load and its wire slow every
+    # released path from it. One buffer takes the place of all of them. Moving them to one of the
+    # register's own buffers instead was tried on run 12's patch: the new paths then started
+    # behind the buffer tree, failed by 63 ps, and the resizer stopped (ODB-0373) because it may
+    # not touch the released net that it would have had to buffer.
     set isolated {}
-    set released_touched {}
     dict for {name slacks} $costly {
         set register [$block findInst $name]
         set net [[$register findITerm QN] getNet]
@@ -146,27 +144,10 @@ if {$setup_slack < 0 || $hold_slow < $eco_hold_target || $hold_fast < $eco_hold_
             puts "eco_repair: $name has no new loads on its output, its released paths lost slack elsewhere"
             continue
         }
-        set number [expr {[dict size $isolated] + 1}]
-        lassign [buffered_copy $net $new_cells] copy inverted drive
-        if {$copy eq ""} {
-            lassign [$register getLocation] x y
-            set buffer [move_loads $net $new_loads BUFx2_ASAP7_75t_SL $x $y leaf $number]
-            dict set isolated [$net getName] $buffer
-            puts "eco_repair: $name has no buffered copy of its output at x4 or above, its [llength $new_loads] new loads get\
-                [$buffer getName] beside it"
-            continue
-        }
-        foreach iterm [$copy getITerms] {
-            if {[$iterm isOutputSignal]} {
-                lassign [[$iterm getInst] getLocation] x y
-            }
-        }
-        set master [expr {$inverted ? "INVx2_ASAP7_75t_SL" : "BUFx2_ASAP7_75t_SL"}]
-        set tap [move_loads $copy $new_loads $master $x $y tap $number]
-        dict set isolated [$net getName] $tap
-        dict set released_touched [$net getName] $net
-        puts [format "eco_repair: %s's %d new loads move to %s %s on %s (x%d driver)" \
-            $name [llength $new_loads] [expr {$inverted ? "inverter" : "buffer"}] [$tap getName] [$copy getName] $drive]
+        lassign [$register getLocation] x y
+        set buffer [move_loads $net $new_loads BUFx2_ASAP7_75t_SL $x $y leaf [expr {[dict size $isolated] + 1}]]
+        dict set isolated [$net getName] $buffer
+        puts "eco_repair: $name gives its [llength $new_loads] new loads to [$buffer getName] beside it"
     }
 
     # Give a buffer to the new loads of a released register whose released paths now fail
@@ -316,9 +297,6 @@ if {$setup_slack < 0 || $hold_slow < $eco_hold_target || $hold_fast < $eco_hold_
                 dict set touched [$net getName] $net
             }
         }
-    }
-    dict for {name net} $released_touched {
-        dict set touched $name $net
     }
     dict for {name net} $touched {
         set wire [$net getWire]

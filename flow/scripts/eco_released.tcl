@@ -20,36 +20,3 @@ proc released_slack {cell_name excluded corner} {
     return ""
 }
 
-# Strongest buffered copy of a released net
-# Follows buffers and inverters of the released design for three levels, and returns the net
-# of the strongest one at BUFx4 or INVx4 and above, whether it is inverted, and its drive.
-proc buffered_copy {net new_cells} {
-    set best {}
-    set best_drive 3
-    set queue [list [list $net 0 0]]
-    while {[llength $queue] > 0} {
-        lassign [lindex $queue 0] current inverted depth
-        set queue [lrange $queue 1 end]
-        if {$depth >= 3} {
-            continue
-        }
-        foreach iterm [$current getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm getIoType] ne "INPUT" || [dict exists $new_cells [$inst getName]]
-                    || ![regexp {^(INV|BUF)x([0-9]+)} [[$inst getMaster] getName] -> kind drive]} {
-                continue
-            }
-            set output [[$inst findITerm Y] getNet]
-            if {$output eq "NULL"} {
-                continue
-            }
-            set parity [expr {$inverted ^ ($kind eq "INV")}]
-            if {$drive > $best_drive} {
-                set best [list $output $parity $drive]
-                set best_drive $drive
-            }
-            lappend queue [list $output $parity [expr {$depth + 1}]]
-        }
-    }
-    return $best
-}
