@@ -50,9 +50,13 @@ $(ECO1_DIR)/design.json: $(ECO1_STAMPS)/src.done
 	@echo "eco1: wrote $@"
 
 # Synthesize the patched RTL with the frozen synthesis settings
+# Yosys names each cell's source by its path from the flow's folder to the patched copy, which
+# runs through the build folder's real place. The netlist names the copy as eco1/src instead,
+# so that it does not depend on where the build folder lies.
 $(ECO1_SYNTH): $(ECO1_STAMPS)/src.done
 	$(MAKE) --no-print-directory synth FLOW_DIR=$(ECO1_DIR)/synth RTL_DIR=$(ECO1_SRC)/rtl
-	cmp -s $(ECO1_DIR)/synth/synth.v $@ || cp $(ECO1_DIR)/synth/synth.v $@
+	sed 's#\(["|]\)[^"|]*/src/rtl/#\1eco1/src/rtl/#g' $(ECO1_DIR)/synth/synth.v > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 	$(call eco1_fingerprint,synth)
 
 # Write the fan-in cones of the changed registers from the patched netlist
