@@ -103,10 +103,9 @@ except = [
     "_94505_", "_94506_", "_94507_", "_94508_", "_94509_", "_94510_", "_94511_", "_94512_",
     "_94513_", "_94514_", "_94515_", "_94516_", "_94517_", "_94518_", "_94519_", "_94520_",
     "_94541_", "_94542_", "_94543_", "_94544_", "_94545_", "_94546_", "_94547_", "_94548_",
-    # repair buffers of those cones, named as in the 1.0 database of the release run of 1.1
-    # The post-CTS stage does not repeat bit for bit, so a rebuild of 1.0 can give these cones
-    # other repair buffers, and the ECO stage's "swept" lines then give their names.
-    "place2597", "place2598", "rebuffer9018"
+    # repair buffers of those cones in the release database, whose fingerprints are in
+    # signoff/fingerprints/flow; the ECO stage starts from no other database
+    "hold9178", "place2597", "place2598", "rebuffer9014"
 ]
 reason = "ECO 1 replaces the fan-in cones of the registers that its RTL patch changes and sweeps the released gates left driving nothing; no other cell may change"
 
@@ -118,7 +117,7 @@ figure = "cells_added"
 max = 1163
 
 # Removed: only cells of the released cones of the 54 changed registers can lose their loads,
-# and 1.0's final database holds 599 of them.
+# and 1.0's final database holds 599 of them (flow/scripts/eco_cone_count.tcl).
 [[goal]]
 figure = "cells_removed"
 max = 599
