@@ -4,7 +4,7 @@ Design review
 
 The plan of the compositor slice was reviewed against the requirements before design work began, and reviewed a second time after its first fixes. Each finding below is a case that fails under the plan as it stood, with the fix that the specification now holds and the test or run that covers it. No requirement was eased.
 
-Bench runs are named by their plusargs (``+case=review``), and the reset runs are the four runs with ``+test=reset_*``. The specification lists every run under Verification. ``context_ownership``, ``bank_pipeline`` and ``tile_boundary`` are the Murphi models run by ``make model``. Run records are named by their titles. An entry marked planned does not exist yet and has not been run. The rows L-01 to L-08 are faults that the layout runs found in the implementation of the plan, each with the run that first showed it, H-01 to H-04 are faults of the hand-off views, H-05 to H-12 faults of the flow's stops, the views and the integration figures found before the release, and H-13 to H-17 faults of the release 1.0 documents found after the views went to the top. E1-01 to E1-12 are the review of ECO 1, which reviewed the RTL patch against the requirements and the specification's sections Sequencer control and Phase rule, with the clear-against-read cases at TILE_START, and E1-13 and E1-14 faults of the ECO's stages that the release run of 1.1 found.
+Bench runs are named by their plusargs (``+case=review``), and the reset runs are the four runs with ``+test=reset_*``. The specification lists every run under Verification. ``context_ownership``, ``bank_pipeline`` and ``tile_boundary`` are the Murphi models run by ``make model``. Run records are named by their titles. An entry marked planned does not exist yet and has not been run. The rows L-01 to L-08 are faults that the layout runs found in the implementation of the plan, each with the run that first showed it, H-01 to H-04 are faults of the hand-off views, H-05 to H-12 faults of the flow's stops, the views and the integration figures found before the release, and H-13 to H-17 faults of the release 1.0 documents found after the views went to the top. E1-01 to E1-12 are the review of ECO 1, which reviewed the RTL patch against the requirements and the specification's sections Sequencer control and Phase rule, with the clear-against-read cases at TILE_START, E1-13 and E1-14 faults of the ECO's stages that the release run of 1.1 found, and E1-15 and B-01 to B-06 faults of the ECO and of the build's repeatability that its record and the trial builds of release 1.1.1 showed.
 
 .. list-table::
    :header-rows: 1
@@ -315,3 +315,38 @@ Bench runs are named by their plusargs (``+case=review``), and the reset runs ar
      - minor
      - The exceptions name the buffers of run 12's rebuild, with a comment on where the names come from. A rebuild that differs again needs them renewed; the release note lists this as open.
      - Run record *Release run 1.1* (Release 1.0 rebuilt), frozen check 8 of 8
+   * - E1-15
+     - In the release run of 1.1 the ECO's new load on ``u_bank_seq.pipe_group[1]`` took a released path from +7.1 to +2.2 ps at SS, more than the ECO's own setup margin of 5 ps. The repair stage gave new loads a buffer only where a released path failed.
+     - minor
+     - The ECO stage measures the released slack from every register that the patch reads on the start database and its extraction. Where the new loads take a released path more than 5 ps down and below the flow's 10 ps setup margin, the repair stage gives them one buffer beside the register. Moving them to one of the register's own buffers instead failed the new paths by 63 ps on run 12's patch, and the resizer may not buffer the released net that it would need.
+     - Run record *Repeatable build trial* (ECO 1), the repair stage's lines
+   * - B-01
+     - Run 12's post-CTS stage mirrored four hold buffers the other way than run 10's from the same inputs, so global routing and every later stage differed, and ``make`` could not rebuild a delivered database. Two runs of the stage from one database mirrored 22,401 and 22,403 cells: after the repairs of the same session, ``optimize_mirroring`` did not repeat, while on the database read back from disk it repeated in every run.
+     - serious
+     - The place and post-CTS stages write their legalized database and mirror in a session that reads it from disk. Every stage writes a fingerprint of its database.
+     - Run record *Repeatable build trial* (two clean builds with equal fingerprints at every stage); the ``rebuilt`` check of both sign-off configurations
+   * - B-02
+     - The [frozen] exceptions named repair buffers of one rebuild of 1.0, so a later rebuild could fail the frozen check with the ECO unchanged.
+     - serious
+     - The ECO stage fingerprints its start database and stops, naming the first stage that differs, unless it is the committed release database, so the exceptions always belong to the base that they were taken from.
+     - ``make eco1-start-check`` stopping on run 12's database (run record *Repeatable build trial*); the ``rebuilt`` check
+   * - B-03
+     - The GDS carried the time of writing in every library and structure record and the SPEF in its ``*DATE``, so no view's SHA-256 repeated and a top could not tell a rebuilt view from a changed one.
+     - minor
+     - The GDS's time fields are cleared to zero and the hand-off SPEF's date is left empty.
+     - Run record *Repeatable build trial* (equal manifests of two builds)
+   * - B-04
+     - The release run of 1.1 was fast-forwarded twice while it ran, so no single pass of the release commit exists.
+     - minor
+     - A release run is one clean clone of one commit. A fault that it finds is fixed in a later commit, and the release run starts again from a clean clone. The ``rebuilt`` check fails a release run whose databases differ from the committed trial build's.
+     - Release run of 1.1.1 (planned)
+   * - B-05
+     - The ECO's make targets wrote one temporary file for their shared content stamp, so sign-off and the own checks started side by side failed on it.
+     - minor
+     - Every content stamp is written to a temporary file named by its make process and renamed.
+     - Run record *Repeatable build trial* (sign-off, own checks and hand-off side by side)
+   * - B-06
+     - Yosys wrote the path of the ECO's patched sources, which runs through the build folder's real place, into every ``src`` attribute of the ECO's netlist, so two clean builds in folders of other names gave two netlists.
+     - minor
+     - The ECO's synthesis rule names the patched copy ``eco1/src`` in the netlist.
+     - Run record *Repeatable build trial* (trials A and B, in folders of different names, with one netlist)

@@ -51,6 +51,8 @@ Views
 
 To check a delivery, you compare the output of ``sha256sum`` and ``stat -c %s`` for each file with its line in the manifest. The manifest also gives the SHA-256 of the database that the views were written from.
 
+No view carries a date. The GDS has zero in the time fields of its library and structure records, and the SPEF has an empty ``*DATE``, so views built again from the same commit have the same bytes and the same lines in the manifest. signoff/fingerprints holds the fingerprint of every stage's database of the release build, and ``make fingerprint-check`` and ``make eco1-fingerprint-check`` compare a build with them.
+
 
 Abstract
 --------

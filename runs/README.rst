@@ -146,3 +146,13 @@ Each run that decided something has a short record beside this table, with its l
      - 0 in every route; sign-off DRC none beyond a stock block's
      - 7,914.1
      - 12-release-1.1.rst
+   * - 13
+     - a58fa6b for the 1.0 flow, b8f6ddd for ECO 1 and the hand-off, RTL 0ccb3b6 with eco/eco1
+     - trial of release 1.1.1, twice from clean clones: 1.0 to GDS (equal to release 1.0 from global routing on), ECO 1, sign-off of both, hand-off views; every stage's fingerprint and every view's SHA-256 equal between the two
+     - +6.6 (sign-off, extracted; +7.8 on 1.0)
+     - 0.00
+     - +6.9 (sign-off, FF)
+     - 0
+     - 0 in every route; sign-off DRC none beyond a stock block's
+     - 7,919.7
+     - 13-repeatable-trial.rst

@@ -4,9 +4,9 @@
 
 ![Routed comp_slice of release 1.1: SRAM banks in dark grey, lane 0 and lane 1 slice registers in red and blue, clock buffers in black, ECO 1 cells in magenta](runs/12-release-1.1.png)
 
-**Status: release 1.1, signed off and released.** Release 1.1 is release 1.0 with ECO 1, which makes a tile's first command active one edge after its TILE_START (two in 1.0) and removes the bubble after a one-cycle operation, as patches in eco/eco1 applied to a copy of the frozen sources and as a script that copies the changed registers' cones into 1.0's routed database. It is built from commit 3a2f6f8 by run 12 (runs/12-release-1.1.rst), a clean clone into an empty build folder on 8 threads, which started at 95448c4 and took two fixes found by the run itself (the frozen table's exceptions and a slew repair of the ECO, see the record). `make signoff` rebuilt release 1.0's database and signed it off (SIGNOFF PASS, 29 checks passed, every own check passed), applied ECO 1, and signoff/comp_slice_eco1.toml gave SIGNOFF PASS with 30 checks passed on the ECO database, with the [frozen] table against the rebuilt 1.0 database, equivalence with the patched RTL and the ECO's goals among them; every own check passed on it. `make handoff` wrote the views with every check passing, and `signoff run signoff/comp_slice_eco1.toml --release` gave SIGNOFF PASS with nothing open. doc/release.rst is the release note for 1.1 and 1.0, with the views' SHA-256 and the open items. Figures below come from run 12's ECO database unless the row names another source.
+**Status: release 1.1, signed off and released; release 1.1.1 in preparation.** Release 1.1 is release 1.0 with ECO 1, which makes a tile's first command active one edge after its TILE_START (two in 1.0) and removes the bubble after a one-cycle operation, as patches in eco/eco1 applied to a copy of the frozen sources and as a script that copies the changed registers' cones into 1.0's routed database. It is built from commit 3a2f6f8 by run 12 (runs/12-release-1.1.rst), and doc/release.rst is the release note for 1.1 and 1.0, with the views' SHA-256 and the open items. Figures below come from run 12's ECO database unless the row names another source.
 
-Release 1.0 (run 10, commit 051fc62) stays as released. Note that its database does not rebuild bit for bit: in run 12 the post-CTS stage flipped four hold buffers, and every later stage differed from run 10's, so `make` now builds a 1.0 database that signs off with smaller margins (setup +7.1 ps, hold +6.1 ps at FF) but is not the delivered one, and release 1.1 is the ECO on that rebuild.
+Release 1.1's databases cannot be rebuilt. In run 12 the post-CTS stage mirrored four hold buffers the other way than in run 10, every later stage differed, and release 1.1 is ECO 1 on that one rebuild of 1.0. The cause was `optimize_mirroring`, which did not repeat after the repairs of its own session but does on a database read back from disk. The place and post-CTS stages now mirror in a session that reads their database from disk, every stage writes a fingerprint of its database, the GDS and the hand-off SPEF carry no date, and the ECO stage starts only from the committed release database. Run 13 (runs/13-repeatable-trial.rst) built the fixed flow twice from clean clones, with equal fingerprints at every stage, and its trial A gives the committed fingerprints in signoff/fingerprints, which the `rebuilt` check of both sign-off configurations compares. The fixed flow rebuilds release 1.0's delivered database: from global routing on, every database of run 13 equals run 10's, and so does the GDS with its dates cleared (run 10's post-CTS database differs in the orientation of one hold buffer, and the difference is gone from the global-route stage on). Release 1.1.1 will be ECO 1 on that database, with 1.1's function and pins but new cells and wires under the ECO, so a top takes all of its views again once it is released. Its release run, a clean clone of one commit that must repeat run 13's trial A bit for bit, has not run yet. On run 13's ECO database sign-off gave SIGNOFF PASS with 30 checks (the `rebuilt` items among them), with setup +6.6 ps at SS and hold +6.9 ps at FF, against run 12's +2.2 and +7.0 ps; the targets below stay those of the current release, 1.1.
 
 ## Targets and measured results
 
@@ -40,12 +40,12 @@ The block is flat, so sign-off's timing is its flat timing. SRAM timing and powe
 
 ## What is closed and what is open
 
-Closed: releases 1.0 and 1.1 (doc/release.rst); the specification, interface description, design review table, hand-off guide and integration notes; the reference model, case generator and Murphi models; the RTL (frozen at release 1.0) with its testbench, coverage and mutants, and ECO 1's patches to both; constraints of both modes; the flow from synthesis through floorplan, grid, scan, slice placement, placement, clock tree, repair, global and detailed routing, ECO rounds, fill and GDS, with a content stamp for each stage, and with detailed routing and the ECO stopping on any violation that the router reports; ECO 1's stages on the routed 1.0 database, which stop on any router violation and on any missed timing or slew target; the hand-off views with an LVS netlist and timing models that carry the block's OCV (`make handoff`); and the own checks, each seen to fail once on a bad input. signoff/pending is empty.
+Closed: releases 1.0 and 1.1 (doc/release.rst); the specification, interface description, design review table, hand-off guide and integration notes; the reference model, case generator and Murphi models; the RTL (frozen at release 1.0) with its testbench, coverage and mutants, and ECO 1's patches to both; constraints of both modes; the flow from synthesis through floorplan, grid, scan, slice placement, placement, clock tree, repair, global and detailed routing, ECO rounds, fill and GDS, with a content stamp and a fingerprint for each stage, and with detailed routing and the ECO stopping on any violation that the router reports; a rebuild that repeats the release build bit for bit (run 13: two clean builds with equal databases at every stage, and equal to release 1.0's from global routing on); ECO 1's stages on the routed 1.0 database, which start only from the committed release database and stop on any router violation and on any missed timing or slew target; the hand-off views with an LVS netlist and timing models that carry the block's OCV (`make handoff`); and the own checks, each seen to fail once on a bad input. signoff/pending is empty.
 
 Open, with figures in doc/release.rst:
 
-- Release 1.1 is ECO 1 on the 1.0 database that run 12 rebuilt, not on run 10's delivered one. The post-CTS stage is not bit-repeatable at 8 threads (four hold buffers flipped in run 12), and the rebuild differs from run 10's database in about 790 cells and in its routing, with setup +7.1 ps and hold +6.1 ps at FF against +7.8 and +7.4 ps. signoff/comp_slice_eco1.toml names one repair buffer of that rebuild among the swept gates, so another rebuild can fail the frozen check until the names are renewed from the ECO stage's log.
-- ECO 1's worst setup path is released logic (`u_bank_seq.pipe_group[1]`, which also drives a new load) at +2.2 ps at SS. The ECO repairs only its own cells and buffers.
+- Release 1.1 is ECO 1 on the 1.0 database that run 12 rebuilt, and that rebuild cannot be made again. Release 1.1.1, ECO 1 on the release 1.0 database that the fixed flow rebuilds, has not been released: its release run, a clean clone of one commit whose `make signoff` (with the `rebuilt` items), `make handoff` and `--release` runs of both configurations must repeat run 13's trial A, has not run.
+- ECO 1's worst released path starts at `u_bank_seq.pipe_group[1]`, whose only output is a scan flop's QN and which drives one buffer for the new logic. In run 13 that load took the path from 18.5 to 10.7 ps at SS (flow timing without OCV), more than the ECO's 5 ps margin. The ECO may not resize the register, and moving the load onto the register's own buffer tree failed the new paths by 63 ps (runs/13-repeatable-trial.rst).
 - DRC is judged by the sign-off command on 56 of the die's 276 windows. Run 12's sign-off draw reached 14 of the 42 windows that hold ECO cells; three seeded draws, all passing, bring that to 37, and the five windows left ((1,6), (1,7), (1,8), (6,5) and (9,6), with 47 of the 1,081 added cells) are unchecked. The twelve further draws of release 1.0 read run 10's GDS, not the rebuild under release 1.1.
 - The clock tree is OpenROAD's H-tree, not the planned M6 trunk with M7 drops (the specification, section Clock tree, gives the reason). The worst 1.0 setup paths lose about 44 ps to skew inside lane 1's gated subtree, more than the plan's 30 ps.
 - No top-level tool has read the views, and no top has placed the block in either orientation. The SRAM timing and power are estimates from typical-only views.
@@ -57,12 +57,13 @@ Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PAS
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI checks (the test command of .ci/run, about 25 minutes on 15 cores from a clean checkout): unit tests, the routing stages' stop on violations (`make route-check-fault`), `make bench-lanes4`, `signoff run --only lock,design,bench,coverage,mutants`, the lock, design and bench checks of ECO 1 (`make eco1-function`), the flow through global placement, `signoff run --early` on the placed database and the floorplan check |
+| `make ci` | the CI checks (the test command of .ci/run, about 25 minutes on 15 cores from a clean checkout): unit tests, the routing stages' stop on violations (`make route-check-fault`), the fingerprint comparison's stop at the first stage that differs (`make fingerprint-fault`), `make bench-lanes4`, `signoff run --only lock,design,bench,coverage,mutants`, the lock, design and bench checks of ECO 1 (`make eco1-function`), the flow through global placement, `signoff run --early` on the placed database and the floorplan check |
 | `make bench` | the twelve testbench runs in Verilator at the chosen LANES = 2 |
 | `make unit` | the model self-test, the exhaustive multiplier test and its sby proof, the blend lane test |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make model` | the three Murphi models (outside CI, about five minutes); `make model-faults` shows each broken copy failing |
-| `make synth`, `floorplan`, `pdn`, `scan`, `slices`, `gpl`, `place`, `cts`, `postcts`, `grt`, `drt`, `eco`, `final`, `gds` | the flow stages, each saving a database under build/flow; a stage reruns when its inputs' content changes |
+| `make synth`, `floorplan`, `pdn`, `scan`, `slices`, `gpl`, `place`, `cts`, `postcts`, `grt`, `drt`, `eco`, `final`, `gds` | the flow stages, each saving a database under build/flow and its fingerprint under build/flow/fingerprints; a stage reruns when its inputs' content changes |
+| `make fingerprint-check`, `eco1-fingerprint-check` | every stage's fingerprint of the flow and of ECO 1 against the release build's in signoff/fingerprints, stopping at the first stage that differs; sign-off's `rebuilt` check compares the same files |
 | `make signoff` | the flow to GDS, every check of the sign-off command and the own checks on release 1.0's database, then ECO 1 applied to that database and the same checks on the result with signoff/comp_slice_eco1.toml |
 | `make eco1-src`, `eco1-synth`, `eco1`, `eco1-gds` | ECO 1 (release 1.1): the frozen sources copied to build/eco1/src with the patches of eco/eco1, the patched RTL synthesized with the frozen settings, the changed registers' fan-in cones copied into release 1.0's final database, placed, repaired and routed with every released cell locked, then filled, extracted and streamed out |
 | `make eco1-bench`, `eco1-bench-fault` | the patched testbench on the patched RTL at both lane counts, and on the frozen RTL, where its first-fill check must fail |
