@@ -365,5 +365,5 @@ What failed or went unchecked
 - The mirroring fix rests on ``optimize_mirroring`` visiting cells in the order in which a fresh read of the database lays them out in memory. That held in every run made here (eleven runs of the command alone, three of the fixed stage and both trials), but the command's source was not read, and an OpenROAD build that allocates differently could break it. The fingerprints would then name the post-CTS or place stage.
 - The final stage's own SPEF, which only the insertion check reads, still carries its date; it is not a view.
 - The hand-off views of release 1.0 were not written again from the rebuilt database (``make handoff-1.0``), so run 10's manifest has not been compared.
-- DRC: the sign-off draw reached 13 of the 41 windows that hold ECO cells, and the 28 others hold 705 of the 1,085 added cells. Three seeded draws of the same GDS (seeds 1 to 3, on 2 threads each) were started beside the hand-off and had not finished when this record was written, so those windows are unchecked.
+- DRC: the sign-off draw reached 13 of the 41 windows that hold ECO cells, and the 28 others hold 705 of the 1,085 added cells. Three seeded draws of the same GDS (``signoff run signoff/comp_slice_eco1.toml --only drc --seed 1`` to ``3``, on 2 threads each, beside the hand-off) each passed, with 25,784, 26,644 and 25,018 markers in 16 to 17 rule classes that stock blocks also break and none in another class. ``scripts/eco_drc_windows.py`` over the four draws counts 36 of the 41 windows reached. The five left, (1,6), (1,7), (1,8), (6,5) and (9,6) as column and row from the die's lower left corner, hold 46 of the 1,085 added cells and have not been checked with the DRC deck. A release run that repeats the GDS bytes repeats these draws' windows too.
 - The released path from ``pipe_group[1]`` loses 7.8 ps to the ECO's load, more than the ECO's margin, and is left as it is (see Released paths under the ECO).

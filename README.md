@@ -46,7 +46,7 @@ Open, with figures in doc/release.rst:
 
 - Release 1.1 is ECO 1 on the 1.0 database that run 12 rebuilt, and that rebuild cannot be made again. Release 1.1.1, ECO 1 on the release 1.0 database that the fixed flow rebuilds, has not been released: its release run, a clean clone of one commit whose `make signoff` (with the `rebuilt` items), `make handoff` and `--release` runs of both configurations must repeat run 13's trial A, has not run.
 - ECO 1's worst released path starts at `u_bank_seq.pipe_group[1]`, whose only output is a scan flop's QN and which drives one buffer for the new logic. In run 13 that load took the path from 18.5 to 10.7 ps at SS (flow timing without OCV), more than the ECO's 5 ps margin. The ECO may not resize the register, and moving the load onto the register's own buffer tree failed the new paths by 63 ps (runs/13-repeatable-trial.rst).
-- DRC is judged by the sign-off command on 56 of the die's 276 windows. Run 12's sign-off draw reached 14 of the 42 windows that hold ECO cells; three seeded draws, all passing, bring that to 37, and the five windows left ((1,6), (1,7), (1,8), (6,5) and (9,6), with 47 of the 1,081 added cells) are unchecked. The twelve further draws of release 1.0 read run 10's GDS, not the rebuild under release 1.1.
+- DRC is judged by the sign-off command on 56 of the die's 276 windows. Run 12's sign-off draw reached 14 of the 42 windows that hold ECO cells; three seeded draws, all passing, bring that to 37, and the five windows left ((1,6), (1,7), (1,8), (6,5) and (9,6), with 47 of the 1,081 added cells) are unchecked. The twelve further draws of release 1.0 read run 10's GDS, not the rebuild under release 1.1. On run 13's ECO database the sign-off draw and three seeded draws reached 36 of its 41 windows with ECO cells; the same five windows, with 46 of 1,085 added cells, are unchecked.
 - The clock tree is OpenROAD's H-tree, not the planned M6 trunk with M7 drops (the specification, section Clock tree, gives the reason). The worst 1.0 setup paths lose about 44 ps to skew inside lane 1's gated subtree, more than the plan's 30 ps.
 - No top-level tool has read the views, and no top has placed the block in either orientation. The SRAM timing and power are estimates from typical-only views.
 - The port budgets count from a register whose clock arrives 20.3 ps after the mean at SS (11.7 ps at FF) for setup and 20.4 ps before it (11.8 ps) for hold. Writeback is therefore left 319.7 ps of its 340 ps, and outputs may change 20.4 ps before the mean. Run 12's output slack covers the gap, but no check holds a later database to it.
