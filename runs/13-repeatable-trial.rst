@@ -269,7 +269,7 @@ Because the fixed flow rebuilds run 10's database, ECO 1 ran on the database of 
     eco_vt: eco1_404 OA211x2_ASAP7_75t_R -> OA211x2_ASAP7_75t_SL
     eco_vt: 2 cells swapped; setup 6.6 ps at SS, hold 22.3 ps at SS and 6.9 ps at FF, 0 slew, capacitance or fanout violations
 
-The released path from ``pipe_group[1]`` to ``lane_input[0].color_bit_q``, read with the flow's own timing at SS without the sign-off OCV, went from 18.5 ps on the release database to 10.7 ps on the ECO database. The register's output went from 4 loads and 2.9 fF to 5 loads and 3.7 fF, and its delay from 77.6 to 82.5 ps. The loss of 7.8 ps is more than the ECO's 5 ps margin, and it is the single buffer input that the new logic needs on that output (see Released paths under the ECO), so it stands.
+The released path from ``pipe_group[1]`` to ``lane_input[0].color_bit_q``, read with the flow's own timing at SS without the sign-off OCV, went from 18.5 ps on the release database to 10.7 ps on the ECO database. The register's output went from 4 loads and 2.9 fF to 5 loads and 3.7 fF, and its delay from 77.6 to 82.5 ps. The loss of 7.8 ps is more than the ECO's 5 ps margin. It comes from the one buffer input, and its wire, that the new logic needs on that output, which cannot be taken off (see Released paths under the ECO), so it stands.
 
 Sign-off
 --------
