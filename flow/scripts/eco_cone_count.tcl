@@ -3,19 +3,13 @@
 # Counts the cells of the released fan-in cones of the registers that the patch changes, down
 # to register outputs, macro outputs and input ports. Only these cells can lose their loads, so
 # the count bounds the cells that the ECO stage may sweep.
+source flow/scripts/eco_released.tcl
 set patch $::env(ECO_PATCH)
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 
 # Index the registers by their name without the synthesis suffix
-set registers {}
-foreach inst [$block getInsts] {
-    if {[regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} [[$inst getMaster] getName]]} {
-        set name [string map {\\ {}} [$inst getName]]
-        regsub {\$_[A-Z0-9_]+_$} $name {} name
-        dict set registers $name $inst
-    }
-}
+set registers [register_index $block]
 
 # Walk back from each changed register input through the combinational cells
 set cone {}

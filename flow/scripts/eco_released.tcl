@@ -1,5 +1,18 @@
 # Released paths of a functional ECO
 
+# Registers of the database by their name without the synthesis suffix
+proc register_index {block} {
+    set registers {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} [[$inst getMaster] getName]]} {
+            set name [string map {\\ {}} [$inst getName]]
+            regsub {\$_[A-Z0-9_]+_$} $name {} name
+            dict set registers $name $inst
+        }
+    }
+    return $registers
+}
+
 # Worst setup slack at SS of the paths from a register to the registers that the ECO leaves
 # alone. Paths into the excluded cells (the changed registers and the new logic) do not count.
 proc released_slack {cell_name excluded corner} {

@@ -13,14 +13,7 @@ read_constraints func
 set block [ord::get_db_block]
 
 # Index the registers by their name without the synthesis suffix
-set registers {}
-foreach inst [$block getInsts] {
-    if {[regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} [[$inst getMaster] getName]]} {
-        set name [string map {\\ {}} [$inst getName]]
-        regsub {\$_[A-Z0-9_]+_$} $name {} name
-        dict set registers $name $inst
-    }
-}
+set registers [register_index $block]
 
 # Find the registers that the patch reads and the ones that it changes
 set leaves {}
