@@ -74,21 +74,31 @@ check-vt-fault:
 
 # Full sign-off: the flow to GDS, every check of the sign-off command and the own scripts,
 # then the same for the database of ECO 1
+# The ECO stages run beside release 1.0's checks, which get SIGNOFF_SIDE_THREADS of their own
+# and write their lines to build/signoff/release_1.0.log.
 OWN_CHECKS := scan-shift reset-four-state check-slices check-floorplan check-insertion check-vt
+SIGNOFF_SIDE_THREADS ?= 4
 signoff: gds
-	@start=$$SECONDS; \
-	tool=0; $(MAKE) --no-print-directory signoff-tool || tool=$$?; \
-	own=0; $(MAKE) --no-print-directory -k signoff-own || own=$$?; \
-	echo "signoff: release 1.0: sign-off command exit $$tool, own checks exit $$own, $$((SECONDS - start)) s"; \
+	@mkdir -p build/signoff; \
 	start=$$SECONDS; \
+	( tool=0; $(MAKE) --no-print-directory signoff-tool SIGNOFF_THREADS=$(SIGNOFF_SIDE_THREADS) || tool=$$?; \
+	  own=0; $(MAKE) --no-print-directory -k signoff-own || own=$$?; \
+	  echo "signoff: release 1.0: sign-off command exit $$tool, own checks exit $$own, $$((SECONDS - start)) s"; \
+	  test $$tool -eq 0 -a $$own -eq 0 ) > build/signoff/release_1.0.log 2>&1 & \
+	base=$$!; \
+	echo "signoff: release 1.0 checks started beside ECO 1, lines in build/signoff/release_1.0.log"; \
 	eco=0; $(MAKE) --no-print-directory eco1-gds eco1-design eco1-synth || eco=$$?; \
+	echo "signoff: ECO 1 built with exit $$eco, waiting for release 1.0's checks"; \
+	release=0; wait $$base || release=$$?; \
+	tail -1 build/signoff/release_1.0.log; \
+	start=$$SECONDS; \
 	eco_tool=0; eco_own=0; \
 	if [ $$eco -eq 0 ]; then \
 		$(MAKE) --no-print-directory eco1-signoff-tool || eco_tool=$$?; \
 		$(MAKE) --no-print-directory -k eco1-signoff-own || eco_own=$$?; \
 	fi; \
 	echo "signoff: ECO 1: build exit $$eco, sign-off command exit $$eco_tool, own checks exit $$eco_own, $$((SECONDS - start)) s"; \
-	test $$tool -eq 0 -a $$own -eq 0 -a $$eco -eq 0 -a $$eco_tool -eq 0 -a $$eco_own -eq 0
+	test $$release -eq 0 -a $$eco -eq 0 -a $$eco_tool -eq 0 -a $$eco_own -eq 0
 
 signoff-tool:
 	@mkdir -p build/signoff

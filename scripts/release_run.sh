@@ -25,8 +25,7 @@ cd "$clone" || exit 1
 echo "release: clone of $commit in $clone, build folder $build"
 
 # Run each step and keep its status
-status=0
-summary=""
+# A step writes its exit status to build/release_NAME.rc, so that steps can run side by side.
 step() {
     local name=$1
     shift
@@ -34,19 +33,34 @@ step() {
     echo "release: $name started $(date -u +%H:%M:%S)"
     "$@" > "build/release_$name.log" 2>&1
     local result=$?
+    echo $result > "build/release_$name.rc"
     echo "release: $name exit $result after $((SECONDS - start)) s"
-    summary="$summary\n  $name: exit $result"
-    [ $result -eq 0 ] || status=1
 }
+
+# Build and sign off both configurations
 step signoff make --no-print-directory signoff FLOW_THREADS=8
-step handoff make --no-print-directory handoff
+
+# Write the views beside both release checks, on 4 threads each
+step handoff make --no-print-directory handoff &
+step release_1.0 signoff run signoff/comp_slice.toml -j 4 --release --out build/signoff/release &
+step release_eco1 signoff run signoff/comp_slice_eco1.toml -j 4 --release --out build/signoff/release_eco1 &
+wait
+
+# Check the views and the repeat
 for fault in handoff-check-fault handoff-lvs-fault handoff-models-fault handoff-ocv-fault; do
     step $fault make --no-print-directory $fault
 done
-step release_1.0 signoff run signoff/comp_slice.toml -j 8 --release --out build/signoff/release
-step release_eco1 signoff run signoff/comp_slice_eco1.toml -j 8 --release --out build/signoff/release_eco1
 step fingerprints make --no-print-directory fingerprint-check
 step eco1_fingerprints make --no-print-directory eco1-fingerprint-check
 step handoff_repeat make --no-print-directory handoff-repeat-check
-echo -e "release: $commit$summary"
+
+# Summarize
+status=0
+echo "release: $commit"
+for name in signoff handoff release_1.0 release_eco1 handoff-check-fault handoff-lvs-fault handoff-models-fault \
+        handoff-ocv-fault fingerprints eco1_fingerprints handoff_repeat; do
+    result=$(cat "build/release_$name.rc" 2>/dev/null || echo missing)
+    echo "  $name: exit $result"
+    [ "$result" = 0 ] || status=1
+done
 exit $status
