@@ -65,8 +65,8 @@ Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PAS
 | `make synth`, `floorplan`, `pdn`, `scan`, `slices`, `gpl`, `place`, `cts`, `postcts`, `grt`, `drt`, `eco`, `final`, `gds` | the flow stages, each saving a database under build/flow and its fingerprint under build/flow/fingerprints; a stage reruns when its inputs' content changes |
 | `make fingerprint-check`, `eco1-fingerprint-check` | every stage's fingerprint of the flow and of ECO 1 against the release build's in signoff/fingerprints, stopping at the first stage that differs; sign-off's `rebuilt` check compares the same files |
 | `make eco1-start-check`, `handoff-repeat-check` | the ECO stage's own check that its start database is the committed release database, which names the first stage that differs; the hand-off manifest against the release build's |
-| `scripts/release_run.sh CLONE BUILD` | a release run: a clean clone of HEAD into CLONE with an empty build folder, `make signoff`, `make handoff` and its fault targets, `signoff run --release` of both configurations and the three comparisons above, each with its own log |
-| `make signoff` | the flow to GDS, every check of the sign-off command and the own checks on release 1.0's database, then ECO 1 applied to that database and the same checks on the result with signoff/comp_slice_eco1.toml |
+| `scripts/release_run.sh CLONE BUILD` | a release run: a clean clone of HEAD into CLONE with an empty build folder, `make signoff`, then `make handoff` beside `signoff run --release` of both configurations on 4 threads each, the hand-off's fault targets and the three comparisons above, each with its own log |
+| `make signoff` | the flow to GDS, every check of the sign-off command and the own checks on release 1.0's database (on 4 threads, beside ECO 1's stages, lines in build/signoff/release_1.0.log), ECO 1 applied to that database, and the same checks on the result with signoff/comp_slice_eco1.toml |
 | `make eco1-src`, `eco1-synth`, `eco1`, `eco1-gds` | ECO 1 (release 1.1): the frozen sources copied to build/eco1/src with the patches of eco/eco1, the patched RTL synthesized with the frozen settings, the changed registers' fan-in cones copied into release 1.0's final database, placed, repaired and routed with every released cell locked, then filled, extracted and streamed out |
 | `make eco1-bench`, `eco1-bench-fault` | the patched testbench on the patched RTL at both lane counts, and on the frozen RTL, where its first-fill check must fail |
 | `make eco1-function`, `eco1-signoff-tool`, `eco1-signoff-own` | ECO 1's sign-off: the checks that need only the sources, every check of the sign-off command, and the own checks on the ECO database |
