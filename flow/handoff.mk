@@ -51,12 +51,12 @@ handoff-1.0:
 .NOTPARALLEL: handoff handoff-lib handoff-sdc handoff-check handoff-derates
 
 # Build the views and the block's derated timing, check them, then list the views in the manifest
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_DERATES)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_DERATES) $(HANDOFF_WORK)/database_fingerprint.txt
 	@start=$$SECONDS; rm -f $(HANDOFF_MANIFEST); \
 	$(MAKE) --no-print-directory handoff-check; \
 	echo "handoff: checks took $$((SECONDS - start)) s"
 	@{ echo "# comp_slice hand-off views"; \
-	echo "# Written by make handoff (flow/handoff.mk) from $(notdir $(HANDOFF_DB)), SHA-256 $$(head -1 $(HANDOFF_WORK)/database.sum | cut -d' ' -f1)"; \
+	echo "# Written by make handoff (flow/handoff.mk) from $(notdir $(HANDOFF_DB)), fingerprint SHA-256 $$(sed -n 's/^sha256 //p' $(HANDOFF_WORK)/database_fingerprint.txt)"; \
 	printf '%-26s %12s  %s\n' "# file" bytes SHA-256; \
 	for view in $(notdir $(HANDOFF_VIEWS)); do \
 		printf '%-26s %12d  %s\n' $$view $$(stat -c %s $(HANDOFF_DIR)/$$view) $$(sha256sum $(HANDOFF_DIR)/$$view | cut -d' ' -f1); \
@@ -83,6 +83,13 @@ $(HANDOFF_WORK)/database.sum: handoff-always
 	@mkdir -p $(@D)
 	@{ sha256sum $(HANDOFF_DB); echo "HANDOFF_PARASITICS=$(HANDOFF_PARASITICS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; rm -f $(HANDOFF_VIEWS) $(HANDOFF_REFERENCES) $(HANDOFF_MANIFEST); echo "handoff: database $(HANDOFF_DB) is new or changed, old views removed"; fi
+
+# Name the database by its fingerprint
+# The .odb file's bytes do not repeat from the global-route stage on, because the numbers of the
+# pin access patterns that OpenROAD keeps in it vary from run to run, while every instance, net,
+# wire and pin repeats. The manifest therefore names the database by the SHA-256 of its DEF.
+$(HANDOFF_WORK)/database_fingerprint.txt: $(HANDOFF_WORK)/database.sum flow/scripts/fingerprint.sh
+	bash flow/scripts/fingerprint.sh handoff $(HANDOFF_DB) $@
 
 $(HANDOFF_WORK)/gds.sum: handoff-always
 	@test -f $(HANDOFF_GDS) || { echo "handoff: ERROR no GDS $(HANDOFF_GDS); the final stage writes it (make gds)" >&2; exit 1; }
@@ -238,5 +245,5 @@ handoff-repeat-check:
 	@if cmp -s $(HANDOFF_COMMITTED_MANIFEST) $(HANDOFF_MANIFEST); then \
 		echo "handoff: every view's size and SHA-256 equal the release build's ($(HANDOFF_COMMITTED_MANIFEST))"; \
 	else \
-		echo "handoff: ERROR the views differ from the release build's:"; diff $(HANDOFF_COMMITTED_MANIFEST) $(HANDOFF_MANIFEST); exit 1; \
+		echo "handoff: ERROR the manifest differs from the release build's:"; diff $(HANDOFF_COMMITTED_MANIFEST) $(HANDOFF_MANIFEST); exit 1; \
 	fi
