@@ -49,7 +49,7 @@ Views
      - size in bytes and SHA-256 of every view above
      - ``make handoff`` after its checks pass
 
-To check a delivery, you compare the output of ``sha256sum`` and ``stat -c %s`` for each file with its line in the manifest. The manifest also names the database that the views were written from by its fingerprint, the SHA-256 of the DEF that OpenROAD writes from it. The .odb file itself is not named by its checksum, because its bytes differ between builds from the global-route stage on (the pin access patterns that some instances point to are numbered in another order), while every instance, net, wire and pin repeats.
+To check a delivery, you compare the output of ``sha256sum`` and ``stat -c %s`` for each file with its line in the manifest. The manifest also names the database that the views were written from by its fingerprint, the SHA-256 of the DEF that OpenROAD writes from it. The .odb file itself is not named by its checksum, because a few hundred of its bytes differ between builds from the global-route stage on, while every instance, net, wire and pin repeats.
 
 No view carries a date. The GDS has zero in the time fields of its library and structure records, and the SPEF has an empty ``*DATE``, so views built again from the same commit have the same bytes and the same lines in the manifest. signoff/fingerprints holds the fingerprint of every stage's database of the release build, and ``make fingerprint-check`` and ``make eco1-fingerprint-check`` compare a build with them.
 

@@ -85,9 +85,9 @@ $(HANDOFF_WORK)/database.sum: handoff-always
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; rm -f $(HANDOFF_VIEWS) $(HANDOFF_REFERENCES) $(HANDOFF_MANIFEST); echo "handoff: database $(HANDOFF_DB) is new or changed, old views removed"; fi
 
 # Name the database by its fingerprint
-# The .odb file's bytes do not repeat from the global-route stage on, because the numbers of the
-# pin access patterns that OpenROAD keeps in it vary from run to run, while every instance, net,
-# wire and pin repeats. The manifest therefore names the database by the SHA-256 of its DEF.
+# The .odb file's bytes do not repeat from the global-route stage on (a few hundred bytes, among
+# them the pin access pattern numbers of some instances), while every instance, net, wire and
+# pin repeats. The manifest therefore names the database by the SHA-256 of its DEF.
 $(HANDOFF_WORK)/database_fingerprint.txt: $(HANDOFF_WORK)/database.sum flow/scripts/fingerprint.sh
 	bash flow/scripts/fingerprint.sh handoff $(HANDOFF_DB) $@
 
