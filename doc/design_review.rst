@@ -4,7 +4,7 @@ Design review
 
 The plan of the compositor slice was reviewed against the requirements before design work began, and reviewed a second time after its first fixes. Each finding below is a case that fails under the plan as it stood, with the fix that the specification now holds and the test or run that covers it. No requirement was eased.
 
-Bench runs are named by their plusargs (``+case=review``), and the reset runs are the four runs with ``+test=reset_*``. The specification lists every run under Verification. ``context_ownership``, ``bank_pipeline`` and ``tile_boundary`` are the Murphi models run by ``make model``. Run records are named by their titles. An entry marked planned does not exist yet and has not been run. The rows L-01 to L-08 are faults that the layout runs found in the implementation of the plan, each with the run that first showed it, H-01 to H-04 are faults of the hand-off views, H-05 to H-12 faults of the flow's stops, the views and the integration figures found before the release, and H-13 to H-17 faults of the release 1.0 documents found after the views went to the top. E1-01 to E1-12 are the review of ECO 1, which reviewed the RTL patch against the requirements and the specification's sections Sequencer control and Phase rule, with the clear-against-read cases at TILE_START, E1-13 and E1-14 faults of the ECO's stages that the release run of 1.1 found, and E1-15 and B-01 to B-06 faults of the ECO and of the build's repeatability that its record and the trial builds of release 1.1.1 showed.
+Bench runs are named by their plusargs (``+case=review``), and the reset runs are the four runs with ``+test=reset_*``. The specification lists every run under Verification. ``context_ownership``, ``bank_pipeline`` and ``tile_boundary`` are the Murphi models run by ``make model``. Run records are named by their titles. An entry marked planned does not exist yet and has not been run. The rows L-01 to L-08 are faults that the layout runs found in the implementation of the plan, each with the run that first showed it, H-01 to H-04 are faults of the hand-off views, H-05 to H-12 faults of the flow's stops, the views and the integration figures found before the release, and H-13 to H-17 faults of the release 1.0 documents found after the views went to the top. E1-01 to E1-12 are the review of ECO 1, which reviewed the RTL patch against the requirements and the specification's sections Sequencer control and Phase rule, with the clear-against-read cases at TILE_START, E1-13 and E1-14 faults of the ECO's stages that the release run of 1.1 found, E1-15 and B-01 to B-06 faults of the ECO and of the build's repeatability that its record and the trial builds of release 1.1.1 showed, and B-07 a fault that the release run of 1.1.1 found.
 
 .. list-table::
    :header-rows: 1
@@ -350,3 +350,8 @@ Bench runs are named by their plusargs (``+case=review``), and the reset runs ar
      - minor
      - The ECO's synthesis rule names the patched copy ``eco1/src`` in the netlist.
      - Run record *Repeatable build trial* (trials A and B, in folders of different names, with one netlist)
+   * - B-07
+     - The hand-off manifest named the database by the SHA-256 of its .odb file, and ``make handoff-repeat-check`` compared that line too. In the release run of 1.1.1 every stage's fingerprint and every view equalled the trial's, but a few hundred bytes of the .odb files differ from the global-route stage on (in ``grt.odb`` the pin access pattern numbers of four instances), so the check failed and the release run did not pass.
+     - minor
+     - The manifest names the database by its fingerprint, the SHA-256 of its DEF, which holds every instance, net, wire and pin. The release run is repeated from a clean clone.
+     - Run record *Release run 1.1.1* (Repeat); the repeated release run of 1.1.1 (planned)

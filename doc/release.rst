@@ -184,7 +184,7 @@ Open items
 
 signoff/pending holds no row, and the release check found nothing open. These are the limits of release 1.1 that you should know, besides those of release 1.0 below that still stand (the clock tree, SRAM views, drop share, port budgets and the dates in the SPEF and the GDS):
 
-- Base database. The post-CTS stage does not repeat bit for bit at 8 threads. In run 12 it flipped four hold buffers, the global route and its repairs then differed, and the rebuilt 1.0 database differs from run 10's in 790 of its cells (689 of the rebuild's) and in its routing. Both sign off, but release 1.1 is ECO 1 on that rebuild, not on the database of the delivered release 1.0, so its views differ from 1.0's far beyond the ECO's cells. Outline, pins, their order and the clock tree are those of 1.0, and the views must be taken as one set. This rebuild cannot be made again. The flow was fixed after this release (run 13), and it now rebuilds release 1.0's own database, on which ECO 1 is to be released again as 1.1.1.
+- Base database. The post-CTS stage does not repeat bit for bit at 8 threads. In run 12 it flipped four hold buffers, the global route and its repairs then differed, and the rebuilt 1.0 database differs from run 10's in 790 of its cells (689 of the rebuild's) and in its routing. Both sign off, but release 1.1 is ECO 1 on that rebuild, not on the database of the delivered release 1.0, so its views differ from 1.0's far beyond the ECO's cells. Outline, pins, their order and the clock tree are those of 1.0, and the views must be taken as one set. This rebuild cannot be made again. The flow was fixed after this release (run 13), and it now rebuilds release 1.0's own database, on which ECO 1 is to be released again as 1.1.1. The first release run of 1.1.1 (run 14) repeated the trial build in every stage's fingerprint and every view and passed both sign-offs and both release checks, but failed the hand-off's repeat check on the checksum of the database file, which does not repeat. The check now compares the database's fingerprint, and 1.1.1 is released only after a release run that passes every step.
 - Rebuilding 1.1. signoff/comp_slice_eco1.toml names the swept gates, among them one repair buffer (``rebuffer9018``), as they are in run 12's rebuild of 1.0. Another rebuild can give the released cones other repair buffers, and the frozen check then fails until the names are taken from the ECO stage's "swept" lines. ``make signoff`` from a clean checkout therefore repeats release 1.1 only while the post-CTS stage repeats run 12's result.
 - Setup margin. The worst setup path is released logic from ``u_bank_seq.pipe_group[1]``, whose register also drives a new load, with +2.2 ps at SS. The ECO may change only its own cells and buffers, so it does not repair released paths.
 - DRC coverage. The sign-off draw reached 14 of the 42 windows that hold ECO cells; three seeded draws of the same GDS (``--seed`` 1 to 3) passed and bring that to 37. The five windows left, (1,6), (1,7), (1,8), (6,5) and (9,6) counted as column and row from the lower left corner, hold 47 of the 1,081 added cells and have not been checked with the DRC deck. The other windows of the 1.1 GDS were checked only where these four draws reached them, since the twelve further draws of release 1.0 read run 10's GDS.

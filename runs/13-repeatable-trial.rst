@@ -40,7 +40,7 @@ Every stage now writes a fingerprint of its database (flow/scripts/fingerprint.s
 Repeat
 ------
 
-Trial B's fingerprint equals trial A's at every stage, from synthesis through the GDS of 1.0 and through ECO 1's stages (table below). The databases themselves are byte-identical too, so the hand-off manifest's database checksum repeats. Both trials ran in build folders of different names, which showed one more fault: Yosys wrote the path of the ECO's patched sources through the build folder's real place into every ``src`` attribute, so the two ECO netlists differed. The ECO's synthesis rule now names the copy ``eco1/src`` (b8f6ddd), and both netlists then had one checksum, which run 12's netlist also has once renamed.
+Trial B's fingerprint equals trial A's at every stage, from synthesis through the GDS of 1.0 and through ECO 1's stages (table below). The databases themselves are byte-identical too, except ``grt.odb``, whose bytes differ with equal fingerprints (found after this record was first written), so the hand-off manifest's database checksum repeated. The release run's databases differ in bytes from the global-route stage on (runs/14-release-1.1.1.rst). Both trials ran in build folders of different names, which showed one more fault: Yosys wrote the path of the ECO's patched sources through the build folder's real place into every ``src`` attribute, so the two ECO netlists differed. The ECO's synthesis rule now names the copy ``eco1/src`` (b8f6ddd), and both netlists then had one checksum, which run 12's netlist also has once renamed.
 
 Against the earlier runs, the trials' databases equal run 12's up to the clock tree and differ from the post-CTS stage on. They equal run 10's at every stage but the post-CTS one, where run 10's database has ``hold5790`` mirrored the other way; from global routing on the difference is gone, and run 10's GDS with its dates cleared has trial A's bytes. The fixed flow therefore rebuilds the database of release 1.0 as delivered.
 

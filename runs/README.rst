@@ -156,3 +156,13 @@ Each run that decided something has a short record beside this table, with its l
      - 0 in every route; sign-off DRC none beyond a stock block's
      - 7,919.7
      - 13-repeatable-trial.rst
+   * - 14
+     - 4030ad2, RTL 0ccb3b6 with eco/eco1
+     - first release run of 1.1.1, one clean clone: 1.0 and ECO 1 to GDS, both sign-offs and both release checks pass, hand-off and its fault targets pass, every stage's fingerprint and every view equal to run 13's trial A; failed the hand-off repeat check on the database file's checksum, so not released
+     - +6.6 (sign-off, extracted; +7.8 on 1.0)
+     - 0.00
+     - +6.9 (sign-off, FF)
+     - 0
+     - 0 in every route; sign-off DRC none beyond a stock block's
+     - 7,919.7
+     - 14-release-1.1.1.rst
