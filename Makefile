@@ -12,7 +12,6 @@ include model/model.mk
 include flow/flow.mk
 include flow/handoff.mk
 include tests/netlist/netlist.mk
-include eco/eco1/eco1.mk
 
 .PHONY: help cases unit unit-model unit-mul unit-lane signoff-function signoff-early ci
 .PHONY: signoff signoff-tool signoff-own check-insertion check-vt check-vt-fault ir-estimate
@@ -26,7 +25,7 @@ help:
 	@echo "make model           Murphi models (outside CI)"
 	@echo "make synth | floorplan | pdn | scan | slices | gpl | place | cts | postcts | grt | drt | eco | final | gds"
 	@echo "make picture         layout pictures of the placed and the final database"
-	@echo "make fingerprint-check | eco1-fingerprint-check   every stage's database against the committed release build"
+	@echo "make fingerprint-check   every stage's database against the committed release build"
 	@echo "make handoff         hand-off views from the final database"
 	@echo "make signoff         the flow to GDS, every sign-off check, then the own checks below"
 	@echo "make check-floorplan | check-slices | check-insertion | check-vt | scan-shift | reset-four-state"
@@ -72,33 +71,15 @@ check-vt: $(FINAL_DB)
 check-vt-fault:
 	! COUNT_INPUT=tests/cases/slvt_heavy.v $(OPENROAD_RUN) flow/scripts/count_cells.tcl
 
-# Full sign-off: the flow to GDS, every check of the sign-off command and the own scripts,
-# then the same for the database of ECO 1
-# The ECO stages run beside release 1.0's checks, which get SIGNOFF_SIDE_THREADS of their own
-# and write their lines to build/signoff/release_1.0.log.
+# Full sign-off: the flow to GDS, every check of the sign-off command, then the own scripts
 OWN_CHECKS := scan-shift reset-four-state check-slices check-floorplan check-insertion check-vt
-SIGNOFF_SIDE_THREADS ?= 4
 signoff: gds
 	@mkdir -p build/signoff; \
 	start=$$SECONDS; \
-	( tool=0; $(MAKE) --no-print-directory signoff-tool SIGNOFF_THREADS=$(SIGNOFF_SIDE_THREADS) || tool=$$?; \
-	  own=0; $(MAKE) --no-print-directory -k signoff-own || own=$$?; \
-	  echo "signoff: release 1.0: sign-off command exit $$tool, own checks exit $$own, $$((SECONDS - start)) s"; \
-	  test $$tool -eq 0 -a $$own -eq 0 ) > build/signoff/release_1.0.log 2>&1 & \
-	base=$$!; \
-	echo "signoff: release 1.0 checks started beside ECO 1, lines in build/signoff/release_1.0.log"; \
-	eco=0; $(MAKE) --no-print-directory eco1-gds eco1-design eco1-synth || eco=$$?; \
-	echo "signoff: ECO 1 built with exit $$eco, waiting for release 1.0's checks"; \
-	release=0; wait $$base || release=$$?; \
-	tail -1 build/signoff/release_1.0.log; \
-	start=$$SECONDS; \
-	eco_tool=0; eco_own=0; \
-	if [ $$eco -eq 0 ]; then \
-		$(MAKE) --no-print-directory eco1-signoff-tool || eco_tool=$$?; \
-		$(MAKE) --no-print-directory -k eco1-signoff-own || eco_own=$$?; \
-	fi; \
-	echo "signoff: ECO 1: build exit $$eco, sign-off command exit $$eco_tool, own checks exit $$eco_own, $$((SECONDS - start)) s"; \
-	test $$release -eq 0 -a $$eco -eq 0 -a $$eco_tool -eq 0 -a $$eco_own -eq 0
+	tool=0; $(MAKE) --no-print-directory signoff-tool || tool=$$?; \
+	own=0; $(MAKE) --no-print-directory -k signoff-own || own=$$?; \
+	echo "signoff: sign-off command exit $$tool, own checks exit $$own, $$((SECONDS - start)) s"; \
+	test $$tool -eq 0 -a $$own -eq 0
 
 signoff-tool:
 	@mkdir -p build/signoff

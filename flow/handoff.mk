@@ -1,8 +1,6 @@
 # Hand-off views
 
-# The views are written from the database of ECO 1 (release 1.1); make handoff-1.0 writes the
-# views of release 1.0 from the frozen flow's final database into folders of their own.
-HANDOFF_DB ?= build/eco1/final/comp_slice.odb
+HANDOFF_DB ?= build/flow/final/comp_slice.odb
 HANDOFF_GDS ?= $(HANDOFF_DB:.odb=.gds)
 HANDOFF_PARASITICS ?= spef
 HANDOFF_DIR ?= build/handoff
@@ -38,11 +36,6 @@ define handoff_session
 		$(HANDOFF_RUN) $(1) 2>&1 | tee $(HANDOFF_LOGS)/$(2).log || { rm -f $@; exit 1; }; \
 		echo "handoff: $(2) session took $$((SECONDS - start)) s"
 endef
-
-.PHONY: handoff-1.0
-handoff-1.0:
-	$(MAKE) --no-print-directory handoff HANDOFF_DB=build/flow/final/comp_slice.odb HANDOFF_DIR=build/handoff_1.0 \
-		HANDOFF_WORK=build/handoff_work_1.0
 
 .PHONY: handoff-repeat-check handoff handoff-gds handoff-lef handoff-netlist handoff-lvs-netlist handoff-spef handoff-lib handoff-sdc handoff-scan \
 	handoff-check handoff-check-fault handoff-lvs-fault handoff-models-fault handoff-ocv-fault handoff-derates handoff-always

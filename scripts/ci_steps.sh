@@ -2,7 +2,7 @@
 # CI steps of comp_slice
 set -uo pipefail
 
-steps=(unit route-check-fault fingerprint-fault bench-lanes4 signoff-function eco1-function gpl signoff-early "check-floorplan CHECK_DB=build/flow/gpl.odb")
+steps=(unit route-check-fault fingerprint-fault bench-lanes4 signoff-function gpl signoff-early "check-floorplan CHECK_DB=build/flow/gpl.odb")
 passed=0
 failed=0
 failures=""

@@ -37,13 +37,12 @@ step() {
     echo "release: $name exit $result after $((SECONDS - start)) s"
 }
 
-# Build and sign off both configurations
+# Build and sign off
 step signoff make --no-print-directory signoff FLOW_THREADS=8
 
-# Write the views beside both release checks, on 4 threads each
+# Write the views beside the release check, on 4 threads each
 step handoff make --no-print-directory handoff &
-step release_1.0 signoff run signoff/comp_slice.toml -j 4 --release --out build/signoff/release &
-step release_eco1 signoff run signoff/comp_slice_eco1.toml -j 4 --release --out build/signoff/release_eco1 &
+step release signoff run signoff/comp_slice.toml -j 4 --release --out build/signoff/release &
 wait
 
 # Check the views and the repeat
@@ -51,14 +50,13 @@ for fault in handoff-check-fault handoff-lvs-fault handoff-models-fault handoff-
     step $fault make --no-print-directory $fault
 done
 step fingerprints make --no-print-directory fingerprint-check
-step eco1_fingerprints make --no-print-directory eco1-fingerprint-check
 step handoff_repeat make --no-print-directory handoff-repeat-check
 
 # Summarize
 status=0
 echo "release: $commit"
-for name in signoff handoff release_1.0 release_eco1 handoff-check-fault handoff-lvs-fault handoff-models-fault \
-        handoff-ocv-fault fingerprints eco1_fingerprints handoff_repeat; do
+for name in signoff handoff release handoff-check-fault handoff-lvs-fault handoff-models-fault \
+        handoff-ocv-fault fingerprints handoff_repeat; do
     result=$(cat "build/release_$name.rc" 2>/dev/null || echo missing)
     echo "  $name: exit $result"
     [ "$result" = 0 ] || status=1

@@ -2,6 +2,16 @@ include = "signoff/comp_slice.limits.toml"
 design = "design.json"
 patience = 4
 
+# First command after TILE_START one edge later, no bubble after a one-cycle operation
+[[goal]]
+figure = "bench_tile_start_to_fill_edges"
+max = 1
+
+# Stream of one-fill full tiles at two lanes, 128 cycles a tile (specification, Short tiles)
+[[goal]]
+figure = "bench_short_tile_pixels_per_lane_cycle"
+min = 1.0
+
 # Flow folder, which a trial run can change with -D flow=FOLDER
 [vars]
 flow = "build/flow"

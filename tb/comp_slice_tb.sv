@@ -13,6 +13,7 @@ module comp_slice_tb;
     localparam integer COMMAND_LIMIT = 16384;
     localparam integer PIXEL_LIMIT = 65536;
     localparam integer BEAT_LIMIT = 16384;
+    localparam integer TILE_LIMIT = 4096;
     localparam integer RESET_CYCLES = 12;
     localparam integer LONG_RESET_CYCLES = 3000;
     localparam integer IDLE_LIMIT = 20000;
@@ -30,6 +31,17 @@ module comp_slice_tb;
     // two cycles of registered ready. An END_TILE that waited for its last
     // write would add about nine.
     localparam integer STALL_SLACK = 2;
+
+    // A TILE_START counts as waiting for its context only when the commands
+    // before it have had their stated cycles and this margin, which covers a
+    // scoreboard wait of nine cycles and the registered ready.
+    localparam integer SETTLE_EDGES = 16;
+    localparam integer FIRST_FILL_EDGES = 1;
+    localparam integer FIRST_FILL_TIMEOUT = 64;
+
+    // Short tiles are timed from this beat of a tile, after the first tiles
+    localparam integer SHORT_TIMED_BEAT = 32;
+    localparam integer SHORT_SETTLE_TILES = 4;
 
     // Error sources
     localparam integer FROM_MAIN = 0;
@@ -130,6 +142,24 @@ module comp_slice_tb;
     integer run_position [0:PIXEL_LIMIT-1];
     reg run_end [0:PIXEL_LIMIT-1];
     integer stall_budget [0:PIXEL_LIMIT-1];
+    integer stall_tile [0:PIXEL_LIMIT-1];
+
+    // Per command: tile opened by a TILE_START (or -1), first beat of a span
+    integer command_tile [0:COMMAND_LIMIT-1];
+    integer span_beat [0:COMMAND_LIMIT-1];
+
+    // Per tile: its first FILL of two groups or more if that is the tile's
+    // first command (or -1), and the stated cycles since the span before
+    integer tile_total;
+    integer first_fill_candidates;
+    integer first_fill_beat [0:TILE_LIMIT-1];
+    integer first_fill_group [0:TILE_LIMIT-1];
+    integer start_budget [0:TILE_LIMIT-1];
+
+    // Stream of short tiles: the beats that open and close its timing
+    integer short_first_beat;
+    integer short_last_beat;
+    integer short_periods;
 
     // Episode control, written by the main sequence at falling edges
     integer episode;
@@ -158,6 +188,14 @@ module comp_slice_tb;
     integer fill_cycles;
     integer stall_worst;
     integer stall_checked;
+    integer stall_skipped;
+    integer short_start_cycle;
+    integer short_cycles;
+    integer start_cycle [0:TILE_LIMIT-1];
+    integer drained_cycle [0:TILE_LIMIT-1];
+    integer first_fill_count;
+    integer first_fill_decisive;
+    integer first_fill_worst;
 
     // Errors
     integer error_count [0:SOURCES-1];
@@ -195,6 +233,21 @@ module comp_slice_tb;
         end
     endfunction
 
+    // Close a run of full-tile fills. A run of one fill is a short tile,
+    // which has its own figure, so it is left out of the fill rate.
+    task automatic close_run(input integer end_beat, input integer length);
+        integer position;
+        begin
+            if (length == 64) begin
+                for (position = end_beat - 64; position < end_beat; position = position + 1)
+                    run_position[position] = -1;
+            end
+            else if (length > 0) begin
+                run_end[end_beat - 1] = 1'b1;
+            end
+        end
+    endtask
+
     // Load and analyse a case
     task automatic load_case(input string name);
         integer handle;
@@ -209,6 +262,12 @@ module comp_slice_tb;
         integer previous_span;
         integer run_length;
         integer position;
+        integer tile;
+        integer start_tile;
+        integer stream_start;
+        integer stream_length;
+        integer best_start;
+        integer best_length;
         string folder;
         begin
             folder = {case_dir, "/", name};
@@ -241,8 +300,13 @@ module comp_slice_tb;
             previous_span = 0;
             run_length = 0;
             mid_fill_beat = -1;
+            tile = 0;
+            start_tile = -1;
+            first_fill_candidates = 0;
             for (command = 0; command < command_count; command = command + 1) begin
                 opcode = {28'd0, commands[command][63:60]};
+                command_tile[command] = -1;
+                span_beat[command] = beat;
                 if (opcode == 3 || opcode == 4) begin
                     first = {26'd0, commands[command][5:0]};
                     count = {25'd0, commands[command][14:8]};
@@ -253,7 +317,7 @@ module comp_slice_tb;
 
                     // Close a run unless this is another full-tile fill
                     if (run_length > 0 && !(opcode == 4 && first == 0 && count == 64 && tile_open != 0)) begin
-                        run_end[beat - 1] = 1'b1;
+                        close_run(beat, run_length);
                         run_length = 0;
                     end
 
@@ -261,6 +325,7 @@ module comp_slice_tb;
                         run_position[beat + position] = -1;
                         run_end[beat + position] = 1'b0;
                         stall_budget[beat + position] = -1;
+                        stall_tile[beat + position] = start_tile;
                         if (opcode == 4 && first == 0 && count == 64 && tile_open != 0)
                             run_position[beat + position] = run_length + position;
                         if (previous_span == 64 && count == 64 && position <= PREFETCH_BEATS)
@@ -273,12 +338,13 @@ module comp_slice_tb;
                     if (count > 0) begin
                         previous_span = count;
                         budget = 0;
+                        start_tile = -1;
                     end
                     beat = beat + count;
                 end
                 else begin
                     if (run_length > 0) begin
-                        run_end[beat - 1] = 1'b1;
+                        close_run(beat, run_length);
                         run_length = 0;
                     end
                     case (opcode)
@@ -286,6 +352,23 @@ module comp_slice_tb;
                             budget = budget + depth * POP_CYCLES + 1;
                             depth = 0;
                             tile_open = 1;
+                            if (tile >= TILE_LIMIT) begin
+                                $display("BENCH FAIL case %s has more than %0d tiles", name, TILE_LIMIT);
+                                stop_bench();
+                            end
+                            command_tile[command] = tile;
+                            start_tile = tile;
+                            start_budget[tile] = budget;
+                            first_fill_beat[tile] = -1;
+                            first_fill_group[tile] = 0;
+                            if (command + 1 < command_count && commands[command + 1][63:60] == 4'd4
+                                && commands[command + 1][14:8] >= 7'd2) begin
+                                first_fill_beat[tile] = beat;
+                                first_fill_group[tile] = {26'd0, commands[command + 1][5:0]};
+                                if (tile >= 2)
+                                    first_fill_candidates = first_fill_candidates + 1;
+                            end
+                            tile = tile + 1;
                         end
                         2: begin
                             if (tile_open != 0 && depth < 7)
@@ -312,14 +395,49 @@ module comp_slice_tb;
                     endcase
                 end
             end
-            if (run_length > 0)
-                run_end[beat - 1] = 1'b1;
+            close_run(beat, run_length);
+            tile_total = tile;
             if (beat != pixel_count) begin
                 $display("BENCH FAIL case %s: its spans take %0d pixel beats, its count says %0d", name, beat, pixel_count);
                 stop_bench();
             end
             if (mid_fill_beat < 0)
                 mid_fill_beat = pixel_count / 2;
+
+            // Find the longest stream of tiles that hold one full-tile fill
+            best_start = 0;
+            best_length = 0;
+            stream_start = 0;
+            stream_length = 0;
+            for (command = 0; command + 2 < command_count; command = command + 1) begin
+                if (commands[command][63:60] == 4'd1 && commands[command + 1][63:60] == 4'd4
+                    && commands[command + 1][5:0] == 6'd0 && commands[command + 1][14:8] == 7'd64
+                    && commands[command + 2][63:60] == 4'd7) begin
+                    if (stream_length == 0 || command != stream_start + 3 * stream_length) begin
+                        stream_start = command;
+                        stream_length = 0;
+                    end
+                    stream_length = stream_length + 1;
+                    if (stream_length > best_length) begin
+                        best_start = stream_start;
+                        best_length = stream_length;
+                    end
+                end
+            end
+            short_first_beat = -1;
+            short_last_beat = -1;
+            short_periods = 0;
+            if (best_length >= SHORT_SETTLE_TILES + 2) begin
+                short_first_beat = span_beat[best_start + 3 * SHORT_SETTLE_TILES + 1] + SHORT_TIMED_BEAT;
+                short_last_beat = span_beat[best_start + 3 * (best_length - 1) + 1] + SHORT_TIMED_BEAT;
+                short_periods = best_length - 1 - SHORT_SETTLE_TILES;
+            end
+
+            // Clear the per-tile edges of the last episode
+            for (tile = 0; tile < TILE_LIMIT; tile = tile + 1) begin
+                start_cycle[tile] = -1;
+                drained_cycle[tile] = -1;
+            end
 
             // Find the end of the first tile
             first_tile_beats = beat_count;
@@ -331,6 +449,9 @@ module comp_slice_tb;
             loaded_name = name;
             $display("case %s loaded: %0d commands, %0d pixel beats, %0d tile beats, first tile %0d beats",
                      name, command_count, pixel_count, beat_count, first_tile_beats);
+            if (short_periods > 0)
+                $display("case %s has a stream of %0d short tiles, timed from pixel beat %0d to %0d",
+                         name, best_length, short_first_beat, short_last_beat);
         end
     endtask
 
@@ -424,6 +545,9 @@ module comp_slice_tb;
         fill_cycles = 0;
         stall_worst = 0;
         stall_checked = 0;
+        stall_skipped = 0;
+        short_start_cycle = -1;
+        short_cycles = 0;
         command_count = 0;
         pixel_count = 0;
         beat_count = 0;
@@ -532,6 +656,34 @@ module comp_slice_tb;
             end
             $display("pixel stalls between full spans: %0d checked, longest excess over the stated cycles %0d",
                      stall_checked, stall_worst);
+            if (stall_skipped > 0)
+                $display("pixel stalls behind a TILE_START that waited for its context: %0d, left to the first-fill check",
+                         stall_skipped);
+
+            // Report the short-tile rate
+            if (short_periods > 0 && short_cycles > 0) begin
+                figure = (short_periods * 64 * 4.0 / LANES) / short_cycles;
+                $display("short tiles: %0d tiles of one full-tile fill in %0d cycles, from beat %0d of the tile",
+                         short_periods, short_cycles, SHORT_TIMED_BEAT);
+                $display("FIGURE short_tile_pixels_per_lane_cycle %0.4f", figure);
+                if (LANES == 2 && figure < 1.0)
+                    record_error(FROM_MAIN, $sformatf("short-tile rate %0.4f pixels per lane per cycle is below 1.0", figure));
+            end
+            else if (short_periods > 0) begin
+                record_error(FROM_MAIN, $sformatf("stream of short tiles in %s was not timed", loaded_name));
+            end
+        end
+
+        // Report the edges from TILE_START to the first fill
+        if (first_fill_count > 0) begin
+            $display("first fills after a wait for a context: %0d measured, %0d with the phase matched one edge after TILE_START",
+                     first_fill_count, first_fill_decisive);
+            $display("FIGURE tile_start_to_fill_edges %0d", first_fill_worst);
+        end
+        else begin
+            $display("first fills after a wait for a context: none measured");
+            if (figure_on && first_fill_candidates > 0)
+                record_error(FROM_MAIN, $sformatf("no first fill after a wait for a context measured in %s", loaded_name));
         end
         if (total_errors() > 0) begin
             fail_bench();
@@ -674,6 +826,7 @@ module comp_slice_tb;
     always @(posedge clk) begin : pixel_source
         integer next;
         integer excess;
+        reg waited;
         reg taken;
         reg pending;
         taken = (pix_valid === 1'b1) && (pix_ready === 1'b1);
@@ -687,6 +840,7 @@ module comp_slice_tb;
             next = 0;
             pending = 1'b0;
             stall_length = 0;
+            short_start_cycle = -1;
         end
         else begin
             next = pix_index + (taken ? 1 : 0);
@@ -704,8 +858,23 @@ module comp_slice_tb;
                     fill_cycles <= fill_cycles + cycle - run_start_cycle;
                 end
 
+                // Time the stream of short tiles
+                if (pix_index == short_first_beat)
+                    short_start_cycle = cycle;
+                if (pix_index == short_last_beat && short_start_cycle >= 0)
+                    short_cycles <= cycle - short_start_cycle;
+
+                // A wait for a context is not among the stated cycles of a
+                // TILE_START, so a stall that it may have lengthened is skipped.
+                waited = stall_tile[pix_index] >= 2;
+                if (waited)
+                    waited = drained_cycle[stall_tile[pix_index] - 2] < 0
+                             || drained_cycle[stall_tile[pix_index] - 2] >= pixel_last_cycle;
+                if (figure_on && stall_length > BEAT_SPACING && stall_budget[pix_index] >= 0 && waited)
+                    stall_skipped <= stall_skipped + 1;
+
                 // Hold stalls between full spans to the stated command cycles
-                if (figure_on && stall_length > BEAT_SPACING && stall_budget[pix_index] >= 0) begin
+                if (figure_on && stall_length > BEAT_SPACING && stall_budget[pix_index] >= 0 && !waited) begin
                     excess = stall_length - stall_budget[pix_index] - BEAT_SPACING;
                     stall_checked <= stall_checked + 1;
                     if (excess > stall_worst)
@@ -846,6 +1015,91 @@ module comp_slice_tb;
             end
         endcase
         tile_ready <= ready;
+    end
+
+    // First fill after a wait for a context
+    integer pending_tile;
+    integer freed_cycle;
+
+    // Clear the counts here. Verilator 5.046 read them as zero at the report
+    // when the main sequence cleared them.
+    initial begin
+        pending_tile = -1;
+        first_fill_count = 0;
+        first_fill_decisive = 0;
+        first_fill_worst = 0;
+    end
+
+    always @(posedge clk) begin : first_fill
+        integer tile;
+        integer edges;
+        integer needed;
+        integer candidate;
+        integer wait_edges;
+        integer found;
+        integer found_wait;
+        reg live;
+        live = episode != 0 && command_episode == episode && pixel_episode == episode && beat_episode == episode
+               && rst_n === 1'b1 && reset_pipe == 2'b00 && cycle >= release_cycle;
+        if (!live)
+            pending_tile = -1;
+
+        // Note the edges at which each TILE_START is accepted
+        if (live && cmd_valid === 1'b1 && cmd_ready === 1'b1 && cmd_index < command_count && command_tile[cmd_index] >= 0)
+            start_cycle[command_tile[cmd_index]] = cycle;
+
+        // Resolve a pending fill when pix_ready is first seen high, in the
+        // cycle that began at edge cycle - 1 = F + 2 + N + W. The phase
+        // alternates, so N = 1 with a wait and N = 2 without one give the same
+        // edge, and the smallest N of at least 1 that fits is taken.
+        if (pending_tile >= 0 && pix_ready === 1'b1) begin
+            edges = cycle - 1 - freed_cycle - 2;
+            needed = (LANES == 2) ? 0 : first_fill_group[pending_tile] % 2;
+            found = -1;
+            found_wait = 0;
+            for (candidate = 1; candidate <= edges && found < 0; candidate = candidate + 1) begin
+                wait_edges = (((freed_cycle + 2 + candidate - release_cycle) % 2) != needed) ? 1 : 0;
+                if (candidate + wait_edges == edges) begin
+                    found = candidate;
+                    found_wait = wait_edges;
+                end
+            end
+            if (found < 0) begin
+                record_error(FROM_PIXELS, $sformatf("first fill of tile %0d: context freed at cycle %0d, pix_ready high from cycle %0d, F + 2 + %0d fits no N of at least 1 with the phase",
+                                                    pending_tile, freed_cycle, cycle - 1, edges));
+                found = edges;
+            end
+            first_fill_count <= first_fill_count + 1;
+            if (((freed_cycle + 3 - release_cycle) % 2) == needed)
+                first_fill_decisive <= first_fill_decisive + 1;
+            if (found > first_fill_worst)
+                first_fill_worst <= found;
+            $display("first fill of tile %0d: context freed at cycle %0d, pix_ready high from cycle %0d, N = %0d, W = %0d",
+                     pending_tile, freed_cycle, cycle - 1, found, found_wait);
+            if (found > FIRST_FILL_EDGES)
+                record_error(FROM_PIXELS, $sformatf("first fill of tile %0d: N = %0d edges from TILE_START to the first read, at most %0d allowed (context freed at cycle %0d, pix_ready high from cycle %0d)",
+                                                    pending_tile, found, FIRST_FILL_EDGES, freed_cycle, cycle - 1));
+            pending_tile = -1;
+        end
+        else if (pending_tile >= 0 && cycle - freed_cycle > FIRST_FILL_TIMEOUT) begin
+            record_error(FROM_PIXELS, $sformatf("first fill of tile %0d: pix_ready still low %0d cycles after its context was freed at cycle %0d",
+                                                pending_tile, FIRST_FILL_TIMEOUT, freed_cycle));
+            pending_tile = -1;
+        end
+
+        // Look for a TILE_START that waits for the freed context, with two
+        // beats of its first fill in the pixel queue
+        if (live && tile_valid === 1'b1 && tile_ready === 1'b1 && tile_last === 1'b1 && tiles_checked < TILE_LIMIT) begin
+            drained_cycle[tiles_checked] = cycle;
+            tile = tiles_checked + 2;
+            if (tile < tile_total && first_fill_beat[tile] >= 0 && start_cycle[tile] >= 0
+                && pix_index == first_fill_beat[tile] + 2 && pix_ready === 1'b0
+                && cycle >= start_cycle[tile] + SETTLE_EDGES
+                && cycle >= pixel_last_cycle + start_budget[tile] + SETTLE_EDGES) begin
+                pending_tile = tile;
+                freed_cycle = cycle;
+            end
+        end
     end
 
 endmodule

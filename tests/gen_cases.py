@@ -150,6 +150,23 @@ def case_workload():
         case.add(pop_clip())
         case.add(pop_layer())
         case.add(end_tile())
+
+    # Short tiles of one full-tile fill each
+    case.set_status(0)
+    for tile in range(20):
+        case.start(0x0300 + tile)
+        case.fill(0, 64, "mixed", "partial")
+        case.add(end_tile())
+
+    # Short fills, so that each TILE_START waits for the drain. Status beats
+    # on some tiles shift the drain by a cycle, which moves the phase at the
+    # freed context.
+    for tile in range(16):
+        count = 2 + tile % 4
+        case.set_status(tile % 3 == 1)
+        case.start(0x0400 + tile)
+        case.fill((tile * 11) % (64 - count), count, "mixed", "partial")
+        case.add(end_tile())
     return case
 
 
@@ -624,7 +641,7 @@ BUILDERS = {
 
 SUMMARIES = {
     "short": "Two small tiles, the second with a status beat and an open layer at END_TILE.",
-    "workload": "Back-to-back full-tile fills in eight tiles, for the fill throughput figure and power activity.",
+    "workload": "Back-to-back full-tile fills in eight tiles, then 20 tiles of one full-tile fill and 16 tiles of one short fill, for the throughput figures and power activity.",
     "modes": "Every mix code with every compose code, on opaque and translucent layers at several group opacities.",
     "overflow": "Nine layers and nine clips under each policy, fills at every depth, pops past empty, and saturated virtual depths.",
     "review": "Sequences of the design review findings, status beats, span faults, counter clear and every reserved code.",
