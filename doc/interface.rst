@@ -115,7 +115,7 @@ The three streams use the same valid and ready rules.
 
 - A transfer happens on a rising edge of ``clk`` at which valid and ready are both high.
 - Once valid is high, it stays high with stable data until the transfer happens. The block keeps this rule on ``tile_`` (``tile_data``, ``tile_index``, ``tile_status`` and ``tile_last`` are all held), and the sources of ``cmd_`` and ``pix_`` must keep it too.
-- Ready may rise or fall in any cycle, whether valid is high or not.
+- Ready may rise or fall in any cycle, whether valid is high or not. In a block that holds no command, ``cmd_ready`` is high.
 - No output depends on an input without a register between them, so ready never waits for valid and valid never waits for ready. The ``tile_`` outputs come from the drain's output register, and ``cmd_ready``, ``pix_ready`` and ``tile_valid`` are gated only by the synchronized reset.
 
 Pixel beats
@@ -139,7 +139,7 @@ Throughput
 
 With ``pix_valid`` and ``tile_ready`` held high, the block accepts one pixel per lane per cycle over back-to-back FILL commands of 64 groups within one tile. That is one beat every G = 4 / ``LANES`` cycles, so every second cycle at two lanes. The testbench's workload run measures this as the pixels accepted per lane per cycle and prints it as ``FIGURE fill_pixels_per_lane_cycle``. The figure must be at least 1.0.
 
-Where a PUSH_CLIP or FILL of 64 groups follows another one, ``pix_ready`` may hold up the stream between their beats for at most the stated cycles of the commands in between (specification, section Commands) plus G + 1 cycles. The margin covers the spacing of the beats and the registered ``pix_ready``. An END_TILE that waited for its last write would add about nine cycles and break this rule.
+Where a PUSH_CLIP or FILL of 64 groups follows another one, ``pix_ready`` may hold up the stream between their beats for at most the stated cycles of the commands in between (specification, section Commands) plus G + 1 cycles. The rule applies where no PUSH_CLIP or FILL of count above 0 lies between the two spans. The hold-up is counted from the cycle in which the first span's last group is read to the cycle in which the second span's first group is read. The margin covers the spacing of the beats and the registered ``pix_ready``. An END_TILE that waited for its last write would add about nine cycles and break this rule.
 
 A TILE_START that waits for a context shows its first FILL at the pixel port. Let the beat with ``tile_last`` of the context that the TILE_START takes be accepted at edge F, while the pixel queue holds two beats of that FILL (``pix_ready`` low) and the block has no other command to finish. The sequencer then takes the FILL's first beat from the pixel queue at edge F + 2 + N + W, and ``pix_ready`` is high in the cycle that begins at that edge. N is the number of edges from TILE_START to the cycle of the first read, 1 from release 1.1 and 2 in release 1.0. W is 1 when the first group's parity does not match the phase of the cycle that begins N edges after TILE_START executes, and 0 otherwise. The phase is 0 in the first cycle after reset in which ``cmd_ready`` can be high and changes in every cycle. At two lanes a read needs phase 0, and at four lanes a group of parity p needs phase p.
 
@@ -172,7 +172,7 @@ The drain sends each tile as 64 group beats in group order, followed by a status
 
 In a group beat, pixel p is in ``tile_data[32p+31:32p]`` in the same RGBA8 format as ``pix_data``. A group that no operation wrote carries the tile's clear color. The status word holds the four counters as they stood when the tile ended, in the positions given in the specification's section Event counters.
 
-Exactly one beat of each tile has ``tile_last`` high, and it is the last beat of that tile. The tile's context is freed when that beat is accepted.
+With ``tile_ready`` held high, the beats of a tile, the status beat included, are sent on consecutive edges. Exactly one beat of each tile has ``tile_last`` high, and it is the last beat of that tile. The tile's context is freed when that beat is accepted.
 
 
 Registers

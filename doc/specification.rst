@@ -82,7 +82,7 @@ Commands
 
 A command is one 64-bit word with its opcode in bits [63:60]. Bits that the table does not list are ignored and should be zero.
 
-The last column gives the stated cycles of each command, the time for which it may hold up the pixel stream. In it, G = 4 / ``LANES`` is the number of cycles that a group spends in the sequencer (2 at two lanes, 1 at four). The testbench holds the block to these figures by the rule given under Throughput in the interface description.
+The last column gives the stated cycles of each command, the time for which it may hold up the pixel stream. In it, G = 4 / ``LANES`` is the number of cycles that a group spends in the sequencer (2 at two lanes, 1 at four). Every command states at least 1 cycle. The testbench holds the block to these figures by the rule given under Throughput in the interface description.
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +122,7 @@ The last column gives the stated cycles of each command, the time for which it m
      - POP_LAYER
      - none
      - 0
-     - 128 x G
+     - 128 x G, plus 1 at four lanes
    * - 6
      - POP_CLIP
      - none
@@ -132,7 +132,7 @@ The last column gives the stated cycles of each command, the time for which it m
      - END_TILE
      - none
      - 0
-     - 128 x G for each open real layer
+     - 128 x G for each open real layer, plus 2 at four lanes if it pops one
    * - 8
      - CONFIG
      - value [31:0], selector [35:32]
@@ -605,9 +605,9 @@ The bit of the word that an operation writes is set at edge 0 of its read. A cle
 
 Note that the bank pipeline model of the section Model checking clears a PUSH_CLIP's level when its first group issues, and the RTL clears it earlier, when the PUSH_CLIP becomes active. The two are equivalent. An operation becomes active only at or after the edge at which the one before it issues its last read. That read captures its written bits no later than the edge at which the clear is applied, and a capture takes the bits as they stood before its edge, so the read never sees the clear.
 
-The stack controller hands each command from the head of the command queue to a one-entry operation slot, and the sequencer takes the operation from the slot when its active operation ends. From release 1.1 (ECO 1), an operation that the sequencer can take in the cycle in which it is handed goes straight to the sequencer and skips the slot. The sequencer can take it when no operation waits in the slot and the sequencer is idle or its active operation ends in that cycle.
+The stack controller hands each command from the head of the command queue to a one-entry operation slot, and the sequencer takes the operation from the slot when its active operation ends. An operation that the sequencer can take in the cycle in which it is handed goes straight to the sequencer and skips the slot. The sequencer can take it when no operation waits in the slot and the sequencer is idle or its active operation ends in that cycle.
 
-A TILE_START executes at the edge at which it leaves the head of the queue. Its context must be free in the cycle before that edge. A TILE_START that waits for a context therefore executes at the edge after the one at which that context's beat with tile_last is accepted. When the slot is empty and the sequencer has nothing left of the tile before, the tile's first command is handed in the cycle after TILE_START executes and becomes active at the next edge. A first FILL then issues its first read in the cycle that begins one edge after its TILE_START executes, or one cycle later when its group's parity does not match the phase (section Phase rule). A PUSH_LAYER, and an END_TILE with no layer left to pop, takes one sequencer cycle, and a command waiting at the head becomes active at the edge after it. An operation is handed only when the slot is empty, so the slot and the sequencer never take the same operation.
+A TILE_START executes at the edge at which it leaves the head of the queue. Its context must be free in the cycle before that edge. A TILE_START that waits for a context therefore executes at the edge after the one at which that context's beat with tile_last is accepted. When the slot is empty and the sequencer has nothing left of the tile before, the tile's first command is handed in the cycle after TILE_START executes and becomes active at the next edge. A first FILL then issues its first read in the cycle that begins one edge after its TILE_START executes, or one cycle later when its group's parity does not match the phase (section Phase rule). A PUSH_LAYER, and an END_TILE with no layer left to pop, takes one sequencer cycle, and a command waiting at the head becomes active at the edge after it. An operation is handed only when the slot is empty, so the slot and the sequencer never take the same operation. An END_TILE that pops hands its first pop one edge after it reaches the head of the queue, and its end token takes one sequencer cycle after its last read. At four lanes a pop pair starts only in phase 0. These edges are exact.
 
 Release 1.0 passed every operation through the slot. There, a tile's first command became active two edges after its TILE_START executed, and each one-cycle operation was followed by one bubble.
 
@@ -644,7 +644,7 @@ A pop reads two groups as a pair: top g, top g+1, parent g and parent g+1, with 
 Scoreboard
 ----------
 
-A read waits while a write to the same bank word is in flight. A write whose read issued at edge -1 is sampled by the SRAM at edge 9, so a read of the same word may issue at edge 9 at the earliest. The scoreboard therefore holds the nine writes in flight, each with its context, level and group, and stalls the issue of a read that matches one of them. A color read is compared with the color writes of its context and layer, a clip read with the clip writes of its level, and the start of a pop pair with the writes to both of its layers in both of its groups. Read-after-write to a group stays in order, and the stalled read returns the written value. After a short span, even a full-tile command can wait.
+A read waits while a write to the same bank word is in flight. A write whose read issued at edge -1 is sampled by the SRAM at edge 9, so a read of the same word may issue at edge 9 at the earliest, and issues then when its beat is in the pixel queue and no other write in flight holds it. The scoreboard therefore holds the nine writes in flight, each with its context, level and group, and stalls the issue of a read that matches one of them. A color read is compared with the color writes of its context and layer, a clip read with the clip writes of its level, and the start of a pop pair with the writes to both of its layers in both of its groups. Read-after-write to a group stays in order, and the stalled read returns the written value. After a short span, even a full-tile command can wait.
 
 Two lanes
 ---------
