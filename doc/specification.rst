@@ -378,7 +378,7 @@ The mix is applied to each color channel with these four products:
    * - multiply
      - X
    * - screen
-     - (P (+) Q) (-) X
+     - (P (-) X) (+) Q
    * - overlay
      - s2(X) if 2*cb <= ab, else A (-) s2(m(ab (-) cb, as (-) cs))
    * - darken
@@ -390,7 +390,7 @@ The mix is applied to each color channel with these four products:
    * - difference
      - max(P, Q) - min(P, Q)
    * - exclusion
-     - (P (+) Q) (-) s2(X)
+     - (P (-) X) (+) (Q (-) X)
 
 .. code-block:: text
 
@@ -1127,7 +1127,7 @@ Testbench
    * - ``+case=workload``
      - Eight tiles of back-to-back full-tile fills with both sources at full rate and ``tile_ready`` high. It prints ``FIGURE fill_pixels_per_lane_cycle`` and checks the pixel stalls between full-tile spans. It gives the activity for power.
    * - ``+case=modes +seed=2 +gap=20 +ready=toggle``
-     - Every mix code with every compose code, reserved codes included, on opaque and translucent layers at several opacities, with ``tile_ready`` toggling every cycle.
+     - Every mix code with every compose code, reserved codes included, on opaque and translucent layers at several opacities, then screen and exclusion of opaque grey 200 over grey 200 and of opaque pairs whose P + Q is 254 to 257 in every channel, with ``tile_ready`` toggling every cycle.
    * - ``+case=overflow +seed=3 +gap=20 +ready=stall``
      - Nine layers and nine clips under each policy, pops past empty and saturated virtual counts, with stalls of 200 to 1,700 cycles on ``tile_ready``.
    * - ``+case=review +seed=4 +gap=10 +ready=boundary``
@@ -1153,7 +1153,7 @@ Every reset in these runs holds ``rst_n`` low for exactly the minimum reset leng
 
 Two checks are weaker than their rules, because the pixel queue takes beats ahead of their command. The fill rate is timed from the ninth beat of a run of full-tile fills to its end. The rule that END_TILE retires at once (design review DR-05) is checked as the pixel-port stall between full-tile spans, against the rule given under Throughput in the interface description.
 
-Release 1.1 (ECO 1) changes the testbench by a patch of its own, which the build applies to a copy together with the RTL patch. The workload case then ends with two streams of short tiles. The first holds 20 tiles of one FILL of 64 groups, and the workload run prints ``FIGURE short_tile_pixels_per_lane_cycle`` from it: the pixels accepted per lane per cycle from beat 32 of the fifth tile to beat 32 of the last. It must be at least 1.0 at two lanes and is only printed at four lanes. A run that holds a single fill of 64 groups is left out of ``fill_pixels_per_lane_cycle``. The second stream holds 16 tiles of one FILL of two to five groups, so each TILE_START waits for the drain with two beats of its fill in the pixel queue.
+The workload case ends with two streams of short tiles. The first holds 20 tiles of one FILL of 64 groups, and the workload run prints ``FIGURE short_tile_pixels_per_lane_cycle`` from it: the pixels accepted per lane per cycle from beat 32 of the fifth tile to beat 32 of the last. It must be at least 1.0 at two lanes and is only printed at four lanes. A run that holds a single fill of 64 groups is left out of ``fill_pixels_per_lane_cycle``. The second stream holds 16 tiles of one FILL of two to five groups, so each TILE_START waits for the drain with two beats of its fill in the pixel queue.
 
 Every run checks such a TILE_START against the rule under Throughput in the interface description. F is the edge at which the tile two before ends with its ``tile_last`` beat. The condition that the block has no other command to finish cannot be seen at the ports, so an instance is measured only when the TILE_START and the second beat of its fill were accepted at least the stated cycles of the commands since the previous span, plus 16 edges, before F. The testbench reads N from the first cycle after F in which ``pix_ready`` is high, with the phase counted from the end of reset. N = 1 with a phase wait and N = 2 without one give the same edge, so it takes the smaller N, and only instances whose phase matches at F + 2 can tell them apart. An instance with N above 1 fails the run. Every run that measures one prints the count and ``FIGURE tile_start_to_fill_edges`` (the largest N), and the workload run fails if it measures none. A pixel stall behind a TILE_START that waited for its context is not held to the stated cycles, because that wait is not among them.
 
@@ -1182,7 +1182,7 @@ Every run checks such a TILE_START against the rule under Throughput in the inte
      - 0.8840
      - 1
 
-The figures come from the patched testbench on each RTL (``make eco1-bench`` and its four-lane run). On the 1.0 RTL the first-fill check fails the workload, ``+case=review``, ``+case=random_1``, ``+case=random_2`` and the ``+test=reset_fill`` run from ``+case=review``. The ``+case=random_3`` run passes there, because its one instance cannot tell N = 1 from N = 2.
+The 1.0 rows come from this testbench on the release 1.0 RTL (``make eco1-bench-fault`` at commit 5d433a8, where the RTL of 1.1 is still a patch in eco/eco1), and the 1.1 rows from ``make bench`` and ``make bench-lanes4``. On the 1.0 RTL the first-fill check fails the workload, ``+case=review``, ``+case=random_1``, ``+case=random_2`` and the ``+test=reset_fill`` run from ``+case=review``. The ``+case=random_3`` run passes there, because its one instance cannot tell N = 1 from N = 2.
 
 The workload gives these figures. The stall is the time for which ``pix_ready`` stays low at each tile boundary of the workload, between the last full-tile fill of one tile and the first of the next.
 

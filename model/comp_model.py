@@ -129,7 +129,7 @@ def blend_channel(mix, cs, cb, source_alpha, backdrop_alpha):
     if mix == 1:
         b = x
     elif mix == 2:
-        b = sub(add(p, q), x)
+        b = add(sub(p, x), q)
     elif mix == 3:
         if 2 * cb <= backdrop_alpha:
             b = double(x)
@@ -147,7 +147,7 @@ def blend_channel(mix, cs, cb, source_alpha, backdrop_alpha):
     elif mix == 7:
         b = max(p, q) - min(p, q)
     elif mix == 8:
-        b = sub(add(p, q), double(x))
+        b = add(sub(p, x), sub(q, x))
     else:
         b = p
     return add(mul(255 - backdrop_alpha, cs), b)

@@ -82,13 +82,13 @@ module comp_lane #(
         begin
             case (mix)
                 MIX_MULTIPLY: blend = x;
-                MIX_SCREEN: blend = sub_sat(add_sat(p, q), x);
+                MIX_SCREEN: blend = add_sat(sub_sat(p, x), q);
                 MIX_OVERLAY: blend = lower ? double_sat(x) : sub_sat(a, double_sat(d));
                 MIX_DARKEN: blend = (p < q) ? p : q;
                 MIX_LIGHTEN: blend = (p < q) ? q : p;
                 MIX_HARD_LIGHT: blend = lower ? double_sat(x) : sub_sat(a, double_sat(d));
                 MIX_DIFFERENCE: blend = (p < q) ? q - p : p - q;
-                MIX_EXCLUSION: blend = sub_sat(add_sat(p, q), double_sat(x));
+                MIX_EXCLUSION: blend = add_sat(sub_sat(p, x), sub_sat(q, x));
                 default: blend = p;
             endcase
         end

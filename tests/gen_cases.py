@@ -192,6 +192,45 @@ def case_modes():
             case.fill(8 * slot, 8, kind, coverage_kind)
             case.add(pop_layer())
         case.add(end_tile())
+
+    # Blend opaque grey 200 over the same clear color by screen and exclusion
+    case.set_status(0)
+    grey = (200, 200, 200, 255)
+    grey_beat = model.pack_beat([grey] * model.PIXELS, [255] * model.PIXELS)
+    for tile, mix in enumerate((2, 8)):
+        case.set_clear(grey)
+        case.start(0x0340 + tile)
+        case.add(push_layer(255, 3, mix))
+        case.span(fill(0, 64), lambda i: grey_beat)
+        case.add(end_tile())
+
+    # Draw opaque channel pairs whose P + Q runs from 254 to 257
+    tops = []
+    bottoms = []
+    for group in range(64):
+        top = []
+        bottom = []
+        for p in range(model.PIXELS):
+            source = []
+            backdrop = []
+            for channel in range(3):
+                total = 254 + (3 * (model.PIXELS * group + p) + channel) % 4
+                value = case.rng.randint(max(0, total - 255), min(255, total))
+                source.append(value)
+                backdrop.append(total - value)
+            top.append(tuple(source) + (255,))
+            bottom.append(tuple(backdrop) + (255,))
+        tops.append(model.pack_beat(top, [255] * model.PIXELS))
+        bottoms.append(model.pack_beat(bottom, [255] * model.PIXELS))
+
+    # Compose the pairs with screen and exclusion
+    for tile, mix in enumerate((2, 8)):
+        case.start(0x0342 + tile)
+        case.span(fill(0, 64), lambda i: bottoms[i])
+        case.add(push_layer(255, 3, mix))
+        case.span(fill(0, 64), lambda i: tops[i])
+        case.add(pop_layer())
+        case.add(end_tile())
     return case
 
 
@@ -642,7 +681,7 @@ BUILDERS = {
 SUMMARIES = {
     "short": "Two small tiles, the second with a status beat and an open layer at END_TILE.",
     "workload": "Back-to-back full-tile fills in eight tiles, then 20 tiles of one full-tile fill and 16 tiles of one short fill, for the throughput figures and power activity.",
-    "modes": "Every mix code with every compose code, on opaque and translucent layers at several group opacities.",
+    "modes": "Every mix code with every compose code, on opaque and translucent layers at several group opacities, then screen and exclusion of opaque layers whose P + Q lies near or past 255.",
     "overflow": "Nine layers and nine clips under each policy, fills at every depth, pops past empty, and saturated virtual depths.",
     "review": "Sequences of the design review findings, status beats, span faults, counter clear and every reserved code.",
     "clip": "Nested clips with partial spans at every level, fills under each, and pops back to no clip.",

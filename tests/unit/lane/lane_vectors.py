@@ -41,7 +41,7 @@ def mix_channel(mix, cs, cb, as_, ab):
     if mix == 1:
         b = x
     elif mix == 2:
-        b = sub(add(p, q), x)
+        b = add(sub(p, x), q)
     elif mix == 3:
         b = double(x) if 2 * cb <= ab else sub(a, double(mul(sub(ab, cb), sub(as_, cs))))
     elif mix == 4:
@@ -53,7 +53,7 @@ def mix_channel(mix, cs, cb, as_, ab):
     elif mix == 7:
         b = max(p, q) - min(p, q)
     elif mix == 8:
-        b = sub(add(p, q), double(x))
+        b = add(sub(p, x), sub(q, x))
     else:
         b = p
     return add(mul(255 - ab, cs), b)

@@ -52,7 +52,7 @@ MIX_CASES = [
     (0, (100, 50, 0, 180)),
     # multiply: B = X, R 41 + 24, G 21 + 20
     (1, (65, 41, 0, 180)),
-    # screen: B = (P + Q) - X, R 41 + 77, G 21 + 80
+    # screen: B = (P - X) + Q, R 41 + 77, G 21 + 80
     (2, (118, 101, 0, 180)),
     # overlay: R 2*60 <= 150 gives 2X = 48. G 2*100 > 150 gives 106 - 2*m(50, 130) = 106 - 50 = 56
     (3, (89, 77, 0, 180)),
@@ -64,8 +64,21 @@ MIX_CASES = [
     (6, (91, 61, 0, 180)),
     # difference: R 41 + 17, G 21 + 42
     (7, (58, 63, 0, 180)),
-    # exclusion: B = (P + Q) - 2X, R 41 + 53, G 21 + 60
+    # exclusion: B = (P - X) + (Q - X), R 41 + 53, G 21 + 60
     (8, (94, 81, 0, 180)),
+]
+
+# Opaque top (200, 240, 100, 255) over opaque parent (200, 100, 240, 255),
+# where P + Q passes 255, so P = cs and Q = cb. Channel R: P = Q = 200,
+# X = 157. Channel G: P = 240, Q = 100, X = 94. Channel B swaps P and Q.
+BRIGHT_TOP = (200, 240, 100, 255)
+BRIGHT_PARENT = (200, 100, 240, 255)
+
+BRIGHT_CASES = [
+    # screen: R 200 + 200 - 157 = 243, G and B 240 + 100 - 94 = 246
+    (2, (243, 246, 246, 255)),
+    # exclusion: R 400 - 314 = 86, G and B 340 - 188 = 152
+    (8, (86, 152, 152, 255)),
 ]
 
 # Normal mix gives cm = (100, 50, 0, 180). With as = 180 and ab = 150,
@@ -97,6 +110,10 @@ def test_pixels(model):
     print("pop: each mix mode with copy")
     for mix, expected in MIX_CASES:
         check("mix %d" % mix, model.pop_pixel(TOP, PARENT, mix, 1, 255), expected)
+
+    print("pop: screen and exclusion of bright opaque layers")
+    for mix, expected in BRIGHT_CASES:
+        check("mix %d with P + Q over 255" % mix, model.pop_pixel(BRIGHT_TOP, BRIGHT_PARENT, mix, 1, 255), expected)
 
     print("pop: each compose operator with normal mix")
     for operator, expected in OPERATOR_CASES:
