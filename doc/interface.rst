@@ -141,7 +141,7 @@ With ``pix_valid`` and ``tile_ready`` held high, the block accepts one pixel per
 
 Where a PUSH_CLIP or FILL of 64 groups follows another one, ``pix_ready`` may hold up the stream between their beats for at most the stated cycles of the commands in between (specification, section Commands) plus G + 1 cycles. The rule applies where no PUSH_CLIP or FILL of count above 0 lies between the two spans. The hold-up is counted from the cycle in which the first span's last group is read to the cycle in which the second span's first group is read. The margin covers the spacing of the beats and the registered ``pix_ready``. An END_TILE that waited for its last write would add about nine cycles and break this rule.
 
-A TILE_START that waits for a context shows its first FILL at the pixel port. Let the beat with ``tile_last`` of the context that the TILE_START takes be accepted at edge F, while the pixel queue holds two beats of that FILL (``pix_ready`` low) and the block has no other command to finish. The sequencer then takes the FILL's first beat from the pixel queue at edge F + 2 + N + W, and ``pix_ready`` is high in the cycle that begins at that edge. N is the number of edges from TILE_START to the cycle of the first read, 1 from release 1.1 and 2 in release 1.0. W is 1 when the first group's parity does not match the phase of the cycle that begins N edges after TILE_START executes, and 0 otherwise. The phase is 0 in the first cycle after reset in which ``cmd_ready`` can be high and changes in every cycle. At two lanes a read needs phase 0, and at four lanes a group of parity p needs phase p.
+A TILE_START that waits for a context shows its first FILL at the pixel port. Let the beat with ``tile_last`` of the context that the TILE_START takes be accepted at edge F, while the pixel queue holds two beats of that FILL (``pix_ready`` low) and the block has no other command to finish. The sequencer then takes the FILL's first beat from the pixel queue at edge F + 2 + N + W, and ``pix_ready`` is high in the cycle that begins at that edge. N is the number of edges from TILE_START to the cycle of the first read, which is 1 (2 in release 1.0). W is 1 when the first group's parity does not match the phase of the cycle that begins N edges after TILE_START executes, and 0 otherwise. The phase is 0 in the first cycle after reset in which ``cmd_ready`` can be high and changes in every cycle. At two lanes a read needs phase 0, and at four lanes a group of parity p needs phase p.
 
 
 Tile beats

@@ -1196,12 +1196,14 @@ The workload gives these figures. The stall is the time for which ``pix_ready`` 
      - Stated cycles of the commands between
    * - 2
      - 1.0000
-     - 261
-     - 261
+     - 259
+     - 262
    * - 4
      - 1.0000
-     - 132
-     - 133
+     - 130
+     - 135
+
+The testbench holds each stall to a sum that counts 0 for an END_TILE that pops nothing and leaves out the four-lane additions of the Commands table, which is 261 and 133 cycles here, so it checks a tighter bound than the stated cycles.
 
 Unit tests and proofs
 ---------------------
