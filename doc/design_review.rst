@@ -4,7 +4,7 @@ Design review
 
 The plan of the compositor slice was reviewed against the requirements before design work began, and reviewed a second time after its first fixes. Each finding below is a case that fails under the plan as it stood, with the fix that the specification now holds and the test or run that covers it. No requirement was eased.
 
-Bench runs are named by their plusargs (``+case=review``), and the reset runs are the four runs with ``+test=reset_*``. The specification lists every run under Verification. ``context_ownership``, ``bank_pipeline`` and ``tile_boundary`` are the Murphi models run by ``make model``. Run records are named by their titles. An entry marked planned does not exist yet and has not been run. The rows L-01 to L-08 are faults that the layout runs found in the implementation of the plan, each with the run that first showed it, H-01 to H-04 are faults of the hand-off views, H-05 to H-12 faults of the flow's stops, the views and the integration figures found before the release, and H-13 to H-17 faults of the release 1.0 documents found after the views went to the top. E1-01 to E1-12 are the review of ECO 1, which reviewed the RTL patch against the requirements and the specification's sections Sequencer control and Phase rule, with the clear-against-read cases at TILE_START, E1-13 and E1-14 faults of the ECO's stages that the release run of 1.1 found, E1-15 and B-01 to B-06 faults of the ECO and of the build's repeatability that its record and the trial builds of release 1.1.1 showed, and B-07 a fault that the release run of 1.1.1 found.
+Bench runs are named by their plusargs (``+case=review``), and the reset runs are the four runs with ``+test=reset_*``. The specification lists every run under Verification. ``context_ownership``, ``bank_pipeline`` and ``tile_boundary`` are the Murphi models run by ``make model``. Run records are named by their titles. An entry marked planned does not exist yet and has not been run. The rows L-01 to L-08 are faults that the layout runs found in the implementation of the plan, each with the run that first showed it, H-01 to H-04 are faults of the hand-off views, H-05 to H-12 faults of the flow's stops, the views and the integration figures found before the release, and H-13 to H-17 faults of the release 1.0 documents found after the views went to the top. E1-01 to E1-12 are the review of ECO 1, which reviewed the RTL patch against the requirements and the specification's sections Sequencer control and Phase rule, with the clear-against-read cases at TILE_START, E1-13 and E1-14 faults of the ECO's stages that the release run of 1.1 found, E1-15 and B-01 to B-06 faults of the ECO and of the build's repeatability that its record and the trial builds of release 1.1.1 showed, B-07 a fault that the release run of 1.1.1 found, and F-01 and F-02 faults of the specification found after release 1.1, each with the run or test that now covers it.
 
 .. list-table::
    :header-rows: 1
@@ -339,7 +339,7 @@ Bench runs are named by their plusargs (``+case=review``), and the reset runs ar
      - The release run of 1.1 was fast-forwarded twice while it ran, so no single pass of the release commit exists.
      - minor
      - A release run is one clean clone of one commit. A fault that it finds is fixed in a later commit, and the release run starts again from a clean clone. The ``rebuilt`` check fails a release run whose databases differ from the committed trial build's.
-     - Release run of 1.1.1 (planned)
+     - Run record *Release run 1.1.1* (one clean clone of one commit, no commit brought in); a release run of 1.2 (planned)
    * - B-05
      - The ECO's make targets wrote one temporary file for their shared content stamp, so sign-off and the own checks started side by side failed on it.
      - minor
@@ -354,4 +354,14 @@ Bench runs are named by their plusargs (``+case=review``), and the reset runs ar
      - The hand-off manifest named the database by the SHA-256 of its .odb file, and ``make handoff-repeat-check`` compared that line too. In the release run of 1.1.1 every stage's fingerprint and every view equalled the trial's, but a few hundred bytes of the .odb files differ from the global-route stage on (in ``grt.odb`` the pin access pattern numbers of four instances), so the check failed and the release run did not pass.
      - minor
      - The manifest names the database by its fingerprint, the SHA-256 of its DEF, which holds every instance, net, wire and pin. The release run is repeated from a clean clone.
-     - Run record *Release run 1.1.1* (Repeat); the repeated release run of 1.1.1 (planned)
+     - Run record *Release run 1.1.1* (Repeat); ``make handoff-repeat-check`` on a copy with one SPEF checksum altered; a release run of 1.2 (planned)
+   * - F-01
+     - Screen and exclusion were specified as (P (+) Q) (-) X and (P (+) Q) (-) s2(X), so P + Q clipped at 255 before X was taken off. Opaque grey 200 screened over grey 200 gave 98 for W3C's 243, and exclusion 0 for 86. The model, the lane test's vectors and the RTL all followed the table, so no test failed.
+     - serious
+     - Screen is (P (-) X) (+) Q and exclusion (P (-) X) (+) (Q (-) X). For premultiplied words P and Q are never below X, so the differences are exact. The other mix rows equal W3C's formulas in premultiplied form.
+     - Model self-test pixel with P + Q above 255; ``+case=modes`` tiles 0x0340 to 0x0343 (200 over 200, and pairs with P + Q of 254 to 257), which fail on the old blend lines; run record *Release 1.2*
+   * - F-02
+     - At four lanes the throughput rule failed where pops followed one-cycle operations: FILL of 64 groups, two PUSH_LAYERs, END_TILE, TILE_START and FILL of 64 groups read 263 cycles apart against 261 allowed, because an END_TILE hands its first pop one edge late and a pop pair waits for phase 0. Commands of count 0 and END_TILEs with nothing to pop stated 0 cycles, and the rule did not say between which spans or where its hold-up is counted.
+     - minor
+     - The Commands table states POP_LAYER at 128 x G plus 1 at four lanes, a popping END_TILE plus 2, and at least 1 cycle for every command. Sequencer control states the pop hand-off, the end token's cycle and the four-lane pop phase as exact edges, and the interface's Throughput section says which spans the rule covers and counts the hold-up from read to read.
+     - The workload stall table in the specification's Testbench section (130 cycles against 135 stated at four lanes); the testbench's own stall check, which holds the tighter sum. The failing sequence was worked cycle by cycle and is in no testbench case.
