@@ -6,6 +6,9 @@ set die_aspect 2.0
 # The margin is a multiple of the row height and of the M4 pitch, so that a bank flush with
 # the core's south edge has its pins on the M4 tracks.
 set core_margin 2.16
+# The outline was sized at release 1.0's synthesis and is frozen, because the top places the
+# block by its outline and pins. A netlist of another size changes the starting utilization.
+set frozen_core_rows 406
 set macro_channel 8.1
 # The two clip banks are stacked one row apart, because the upper bank's lowest pin would
 # otherwise touch the lower bank's obstruction.

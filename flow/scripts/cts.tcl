@@ -33,60 +33,98 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -apply_ndr none
 
-# Find the leaf nets that no clock gate lies ahead of
-proc ungated_leaf {net} {
+# Find the clock gate ahead of a clock net, or clk for the ungated tree
+proc clock_root {net} {
     set driver [$net getFirstOutput]
     while {$driver ne "NULL"} {
         set inst [$driver getInst]
         if {[string match ICG* [[$inst getMaster] getName]]} {
-            return 0
+            return [$inst getName]
         }
         set input [$inst findITerm A]
         if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-            return 0
+            return ""
         }
         set upstream [$input getNet]
         if {[$upstream getBTerms] ne "" && [[lindex [$upstream getBTerms] 0] getName] eq "clk"} {
-            return 1
+            return clk
         }
         set driver [$upstream getFirstOutput]
     }
-    return 0
+    return ""
+}
+
+# Sort the tree's nets into leaves, which drive flops and no tree buffer, and branches that drive flops too
+proc is_flop {master} {
+    return [expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}]
 }
 set leaves {}
+set branch_flops {}
 foreach inst [$block getInsts] {
     if {![string match clkbuf* [$inst getName]]} {
         continue
     }
     set net [[$inst findITerm Y] getNet]
-    set flops 0
+    set flops {}
+    set buffers 0
     foreach sink [$net getITerms] {
-        if {[string match SDF* [[[$sink getInst] getMaster] getName]]} {
-            incr flops
+        set master [[$sink getInst] getMaster]
+        if {[$sink isInputSignal] && [is_flop $master]} {
+            lappend flops $sink
+        } elseif {[$sink isInputSignal] && ([string match clkbuf* [[$sink getInst] getName]] || [string match ICG* [$master getName]])} {
+            incr buffers
         }
     }
-    if {$flops && [ungated_leaf $net]} {
+    if {[llength $flops] && $buffers == 0} {
         lappend leaves $net
+    } elseif {[llength $flops]} {
+        lappend branch_flops {*}$flops
     }
 }
-puts "cts: [llength $leaves] ungated leaf nets"
+puts "cts: [llength $leaves] leaf nets, [llength $branch_flops] flops on branch nets"
 
-# Hang each SRAM clock pin on the nearest ungated leaf net
-foreach pin $macro_clocks {
-    lassign [$pin getAvgXY] found x y
+# Find the nearest leaf net under the same gate
+proc nearest_leaf {leaves root x y} {
     set best ""
     set best_distance 1e12
     foreach net $leaves {
-        set driver [[$net getFirstOutput] getInst]
-        lassign [$driver getLocation] dx dy
+        if {[clock_root $net] ne $root} {
+            continue
+        }
+        lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
         set distance [expr {abs($dx - $x) + abs($dy - $y)}]
         if {$distance < $best_distance} {
             set best $net
             set best_distance $distance
         }
     }
-    $pin connect $best
-    puts "cts: [[$pin getInst] getName] clock on [$best getName], driver [format %.1f [expr {$best_distance / 1000.0}]] um away"
+    return [list $best $best_distance]
+}
+
+# Move each flop left on a branch net to the nearest leaf net under the same gate
+# The builder can leave a flop on a branch net among the leaf buffers, tens of microns from the
+# branch's driver, where its clock slew ran past the 60 ps limit at TT. On a leaf it also gets
+# the leaves' insertion delay.
+foreach pin $branch_flops {
+    set root [clock_root [$pin getNet]]
+    lassign [$pin getAvgXY] found x y
+    lassign [nearest_leaf $leaves $root $x $y] leaf distance
+    if {$leaf eq ""} {
+        puts "ERROR: cts: no leaf net under $root for [[$pin getInst] getName]"
+        exit 1
+    }
+    set branch [[$pin getNet] getName]
+    $pin disconnect
+    $pin connect $leaf
+    puts "cts: [[$pin getInst] getName] clock moved from $branch to [$leaf getName], driver [format %.1f [expr {$distance / 1000.0}]] um away"
+}
+
+# Hang each SRAM clock pin on the nearest ungated leaf net
+foreach pin $macro_clocks {
+    lassign [$pin getAvgXY] found x y
+    lassign [nearest_leaf $leaves clk $x $y] leaf distance
+    $pin connect $leaf
+    puts "cts: [[$pin getInst] getName] clock on [$leaf getName], driver [format %.1f [expr {$distance / 1000.0}]] um away"
 }
 
 # Give each SRAM clock pin a buffer of its own

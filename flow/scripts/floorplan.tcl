@@ -34,7 +34,11 @@ set a $die_aspect
 set m $core_margin
 set b [expr {2.0 * $m * ($a + 1.0)}]
 set die_height [expr {($b + sqrt($b * $b - 4.0 * $a * (4.0 * $m * $m - $core_target))) / (2.0 * $a)}]
-set core_rows [expr {round(($die_height - 2.0 * $m) / $row_height)}]
+set sized_rows [expr {round(($die_height - 2.0 * $m) / $row_height)}]
+
+# Keep the frozen outline
+set core_rows $frozen_core_rows
+puts "floorplan: $sized_rows rows at the starting utilization, $core_rows rows in the frozen outline"
 set core_height [expr {$core_rows * $row_height}]
 set die_height [expr {$core_height + 2.0 * $m}]
 set die_width [expr {$die_aspect * $die_height}]
