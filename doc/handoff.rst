@@ -51,7 +51,7 @@ Views
 
 To check a delivery, you compare the output of ``sha256sum`` and ``stat -c %s`` for each file with its line in the manifest. The manifest also names the database that the views were written from by its fingerprint, the SHA-256 of the DEF that OpenROAD writes from it. The .odb file itself is not named by its checksum, because a few hundred of its bytes differ between builds from the global-route stage on, while every instance, net, wire and pin repeats.
 
-No view carries a date. The GDS has zero in the time fields of its library and structure records, and the SPEF has an empty ``*DATE``, so views built again from the same commit have the same bytes and the same lines in the manifest. signoff/fingerprints holds the fingerprint of every stage's database of the release build, and ``make fingerprint-check`` and ``make eco1-fingerprint-check`` compare a build with them.
+No view carries a date. The GDS has zero in the time fields of its library and structure records, and the SPEF has an empty ``*DATE``, so views built again from the same commit have the same bytes and the same lines in the manifest. signoff/fingerprints holds the fingerprint of every stage's database of the release build, and ``make fingerprint-check`` compares a build with them.
 
 
 Abstract
@@ -215,7 +215,7 @@ which writes them into build/handoff/, runs the checks below and, when they pass
 
 Before its checks, ``make handoff`` also runs ``make handoff-derates``, because the model check compares the models with the derated timing that it records. On run 10's database the sessions took about 33 minutes in all, 5 of them in the checks, against 16 minutes for release 1.0. The four sessions of ``make handoff-derates`` account for about 10 minutes of the increase, and each Liberty session now times every input twice.
 
-The make variable ``HANDOFF_DB`` names the database (default build/eco1/final/comp_slice.odb, the database of ECO 1 for release 1.1), and the GDS is taken from the file of the same name with the suffix .gds. ``make handoff-1.0`` writes the views of release 1.0 from build/flow/final/comp_slice.odb into build/handoff_1.0. ``HANDOFF_DIR`` and ``HANDOFF_WORK`` move the views and the work files to other folders. The views are written again whenever the content of the database changes, and the views of the previous database are removed first, so that no view of another database is left behind. ``make handoff`` never starts the flow itself, so you build the ECO's database and its GDS first (``make eco1-gds``), or the frozen flow's (``make gds``) for ``make handoff-1.0``.
+The make variable ``HANDOFF_DB`` names the database (default build/flow/final/comp_slice.odb), and the GDS is taken from the file of the same name with the suffix .gds. ``HANDOFF_DIR`` and ``HANDOFF_WORK`` move the views and the work files to other folders. The views are written again whenever the content of the database changes, and the views of the previous database are removed first, so that no view of another database is left behind. ``make handoff`` never starts the flow itself, so you build the database and its GDS first (``make gds``).
 
 Each view also has a target of its own: ``handoff-gds``, ``handoff-lef``, ``handoff-netlist``, ``handoff-lvs-netlist``, ``handoff-spef``, ``handoff-lib``, ``handoff-sdc`` and ``handoff-scan``. Before the flow is routed, you can write trial views from the clock-tree database with
 
@@ -308,6 +308,37 @@ When the pin check reads the four models into one session, OpenSTA warns (STA-11
 
 Release runs
 ============
+
+Release 1.2
+-----------
+
+The views of release 1.2 were written with ``make handoff`` from the final database of run 15 (runs/15-release-1.2.rst), the build that signed release 1.2 off, in 29 minutes beside the sign-off. Release 1.2 has not been released, and its release run will write them again. Every check passed:
+
+.. code-block:: text
+
+    check_handoff: PASS
+    check_lvs_netlist: PASS: 104053 instances equal the layout's by cell, 6 of them macros without layout (fakeram7_256x32, fakeram_256x128), 38501 cells without devices left out (...)
+    check_handoff_timing: PASS, func_ss worst slack and 426 ports within 1.0 ps of the block timing (largest difference 0.001 ps)
+    check_handoff_models: PASS, func_ss clock-to-output of 173 outputs within 1.0 ps of the block, and 912 setup and hold checks of 228 inputs no more than 1.0 ps looser than the derated block
+
+The timing and model checks passed in the same way for ``func`` FF, ``shift`` SS and ``shift`` FF. The budgets count from ``u_drain.spare0[83]`` at SS, whose clock arrives 254.080 ps (early) and 292.147 ps (late) against a mean of 273.1 ps, and from ``u_bank_seq.lane_input[0].mode_q[5]`` at FF, at 156.117 ps and 178.855 ps against 167.5 ps. The models give a clock tree path of 223.2 to 301.5 ps at SS and 141.5 to 201.3 ps at FF. ``make handoff-derates`` finds no setup or hold left out of the models, only the derates on the output arcs:
+
+.. code-block:: text
+
+    handoff_derates: SS func: summary, the model leaves out up to +0.0 ps of setup (pix_data[135]), +0.0 ps of hold (cmd_data[20]), +28.1 ps on the latest output (tile_valid) and +22.8 ps on the earliest output (scan_out[0])
+    handoff_derates: FF func: summary, the model leaves out up to +0.0 ps of setup (pix_data[61]), +0.0 ps of hold (scan_in[16]), +16.5 ps on the latest output (tile_valid) and +14.0 ps on the earliest output (scan_out[0])
+
+The four fault targets failed on their bad inputs as they must, and ``make handoff-repeat-check`` passed against the manifest committed from these views:
+
+.. code-block:: text
+
+    handoff-check-fault: the timing check failed as expected: FAIL: cmd_ready setup/hold slack 41.783/183.056 ps against 46.784/183.056 ps
+    handoff-lvs-fault: one_decap_short.v failed as expected:
+    check_lvs_netlist: FAIL: DECAPx10_ASAP7_75t_R: 6542 in the netlist, 6543 device-holding in the layout
+    handoff-models-fault: the model check failed as expected:
+    FAIL: scan_out[11] fall min: model 423.788 ps, block 407.662 ps
+    handoff-ocv-fault: the model check failed as expected:
+    FAIL: cmd_valid setup rise: model -66.504 ps, derated block -61.504 ps
 
 Release 1.1
 -----------

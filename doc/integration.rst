@@ -2,9 +2,9 @@
 Compositor slice integration
 =============================
 
-``comp_slice`` is delivered as one hard block, which the GPU top places four times, once for each slice. Each instance takes commands from the binner and pixels from its rasterizer on the west edge and sends finished tiles to writeback on the east edge. Every instance runs on the core clock and has its own reset input. The block is built with ``LANES`` = 2, which sets its size but not its ports. The ports and their rules are given in the interface description, and the sizes, limits and budgets in the specification. Figures below name the run that measured them. Run 10 is the run of release 1.0 (runs/10-release.rst), which repeated every sign-off figure of run 09, the closure run.
+``comp_slice`` is delivered as one hard block, which the GPU top places four times, once for each slice. Each instance takes commands from the binner and pixels from its rasterizer on the west edge and sends finished tiles to writeback on the east edge. Every instance runs on the core clock and has its own reset input. The block is built with ``LANES`` = 2, which sets its size but not its ports. The ports and their rules are given in the interface description, and the sizes, limits and budgets in the specification. Figures below name the run that measured them. Run 15 (runs/15-release-1.2.rst) is the build of release 1.2, which is signed off but not yet released, and run 10 (runs/10-release.rst) the run of release 1.0.
 
-The figures below are release 1.0's. Release 1.1 (run 12, runs/12-release-1.1.rst) keeps the outline, the pins, their order, the supply pins and the clock tree, so the placement, pin and power grid rules are the same. Its timing figures moved by a few picoseconds. For 1.1, the reference register arrives at 251.8 ps (early) and 292.5 ps (late) at SS against a mean of 272.2 ps, and at 159.4 ps and 182.9 ps at FF against 171.2 ps, so writeback is left 319.7 ps of its 340 ps and an output may change 20.4 ps (SS) before the mean. The models give a clock tree path of 217.8 to 276.7 ps at SS and 142.2 to 190.6 ps at FF, the least output hold slack is 47.2 ps at FF, the drop inside the block is 1.31% (VDD) and 1.43% (VSS), and the power on the patched testbench's workload is 64.2 mW. Release 1.1's models carry the block's OCV in their setup and hold arcs, so the OCV margins of the hand-off guide apply only to release 1.0's models.
+The figures below are release 1.2's, from run 15. Release 1.2 is a new layout on the outline, pins, pin order and supply pins of releases 1.0 and 1.1, and its abstract has release 1.1's bytes, so the placement, pin and power grid rules are the same for all three. For the timing, power and drop figures of releases 1.0 and 1.1, see their run records and doc/release.rst.
 
 
 Hand-off views
@@ -39,7 +39,7 @@ Hand-off views
    * - ``comp_slice_manifest.txt``
      - size and SHA-256 of every view
 
-Each view leaves something out. The abstract has no antenna values, so the top cannot judge antennas on nets that cross the block's edge from it. The timing models give setup and hold as single values for a 0 ps transition at the pin, and release 1.0's setup and hold arcs leave out the block's own OCV (up to 30.1 ps of setup and 20.5 ps of hold at SS), which you add as margin on your paths into the block with the figures that the hand-off guide gives by port group. Release 1.1's arcs carry it. Read the latest model for setup and the earliest for hold (``read_liberty -max`` and ``-min`` in OpenSTA), because the latest model's output arcs come from the latest paths, up to 112 ps after the earliest at SS. The SRAM models of the ASAP7 platform have a typical view only, which the block derates by 10% at every corner, so figures that include a macro path are estimates.
+Each view leaves something out. The abstract has no antenna values, so the top cannot judge antennas on nets that cross the block's edge from it. The timing models give setup and hold as single values for a 0 ps transition at the pin, and the setup and hold arcs carry the block's own OCV (release 1.0's left it out, and the hand-off guide gives the margins that you add with those models). Read the latest model for setup and the earliest for hold (``read_liberty -max`` and ``-min`` in OpenSTA), because the latest model's output arcs come from the latest paths, up to 107.2 ps after the earliest at SS in run 15. The SRAM models of the ASAP7 platform have a typical view only, which the block derates by 10% at every corner, so figures that include a macro path are estimates.
 
 
 Placing the block
@@ -63,7 +63,7 @@ Every signal pin is on M4, centred at y = 0.012 + 0.048k um from the block's ori
      - 0.024 + 0.048k um
      - 0.036 + 0.048n um
 
-The supply pins are vertical M9 straps that run from 2.151 um to 111.789 um, symmetric about the block's middle, so MX leaves them where R0 puts them, and the x grid is the same in both orientations. The grids are derived from the abstract of run 10 and are untested. The pin check of ``make handoff-check`` compares the abstract's pins with the GDS in the block's own coordinates, that is R0 at the block's origin, and does not compare them with any track grid. No check has placed the block at a top in either orientation.
+The supply pins are vertical M9 straps that run from 2.151 um to 111.789 um, symmetric about the block's middle, so MX leaves them where R0 puts them, and the x grid is the same in both orientations. The grids are derived from the abstract of run 10, whose pins release 1.2's abstract keeps, and are untested. The pin check of ``make handoff-check`` compares the abstract's pins with the GDS in the block's own coordinates, that is R0 at the block's origin, and does not compare them with any track grid. No check has placed the block at a top in either orientation.
 
 The block uses M1 to M7 for signals and M8 and M9 for its power grid. The LEF blocks M1 to M8 over the block except at the signal pins, so the top routes no signal across it. Keep a halo of 2.16 um (the block's own margin around its core) free of the top's cells on every side, so that the pins on M4 can be reached.
 
@@ -73,9 +73,9 @@ Power
 
 The supply pins are the block's M9 straps: 11 of VDD and 11 of VSS, 1.6 um wide, vertical, at a pitch of 21.6 um for each supply. The first VSS strap starts 5.36 um from the block's west edge and the first VDD strap 7.36 um from it. Lay the top's M9 straps on these pins with the same pitch and offset, and never let a strap of one supply cross a pin of the other.
 
-Each instance draws the supply current below on the workload, in the ``func`` mode at TT (0.7 V), from the power of the sign-off run (run 10). The macros' power comes from the platform's SRAM Liberty, which charges every clock edge the same energy whether the bank is accessed or not, so it is an estimate.
+Each instance draws the supply current below on the workload, in the ``func`` mode at TT (0.7 V), from the power of the sign-off run (run 15). The macros' power comes from the platform's SRAM Liberty, which charges every clock edge the same energy whether the bank is accessed or not, so it is an estimate.
 
-.. list-table:: Power and supply current of one instance, run 10
+.. list-table:: Power and supply current of one instance, run 15
    :header-rows: 1
    :widths: 52 24 24
 
@@ -83,27 +83,27 @@ Each instance draws the supply current below on the workload, in the ``func`` mo
      - Power (mW)
      - Current (mA)
    * - standard cells, decaps and clock tree
-     - 31.6
-     - 45.1
+     - 30.0
+     - 42.8
    * - each clip bank (``u_clip_p0``, ``u_clip_p1``)
      - 3.33
      - 4.75
    * - each color bank (``u_color_c0_p0`` to ``u_color_c1_p1``)
-     - 3.35 to 3.38
-     - 4.78 to 4.83
+     - 3.36 to 3.38
+     - 4.79 to 4.82
    * - the six macros together
      - 20.1
      - 28.7
    * - the block, from Liberty
-     - 51.7
-     - 73.9
+     - 50.1
+     - 71.5
    * - the block with the specification's macro power added, as the sign-off IR check takes it
-     - 66.1
-     - 94.4
+     - 64.5
+     - 92.1
 
 The specification's drop limit assumes 3.0 mW per color bank and 1.2 mW per clip bank. The sign-off command adds that power to each macro instance on top of its Liberty power, so its drop analysis counts 34.5 mW in the macros, more than either figure alone. The drop estimates at the other two macro powers come from ``make ir-estimate``, OpenROAD's solver on the final database with the same resistances, M9 pins and instance power as sign-off. Given sign-off's power it reproduces sign-off's drop to within 3 uV at every pin.
 
-.. list-table:: Static IR drop inside the block, from its M9 pins, run 10
+.. list-table:: Static IR drop inside the block, from its M9 pins, run 15
    :header-rows: 1
    :widths: 40 14 23 23
 
@@ -112,19 +112,19 @@ The specification's drop limit assumes 3.0 mW per color bank and 1.2 mW per clip
      - VDD
      - VSS
    * - Liberty plus the specification's (sign-off)
-     - 66.1
-     - 1.32% (9.3 mV)
-     - 1.44% (10.1 mV)
+     - 64.5
+     - 1.31% (9.2 mV)
+     - 1.43% (10.0 mV)
    * - Liberty alone (estimate)
-     - 51.7
-     - 0.98% (6.9 mV)
-     - 1.07% (7.5 mV)
+     - 50.1
+     - 0.97% (6.8 mV)
+     - 1.06% (7.4 mV)
    * - the specification's alone (estimate)
-     - 46.0
-     - 0.95% (6.7 mV)
-     - 0.95% (6.7 mV)
+     - 44.4
+     - 0.90% (6.3 mV)
+     - 0.89% (6.3 mV)
 
-The worst point is at the clip bank ``u_clip_p0`` in the first two rows, and at lane clock buffers in the last. The share of the 3% limit left for the top's grid is 1.56% (10.9 mV) on the worse rail, taken from the sign-off drop. It rests on more macro power than the Liberty gives, so it is conservative; with the Liberty power alone the block would leave 1.93%.
+The worst point is at the clip bank ``u_clip_p0`` in the first two rows, and at clock buffers in the last. The share of the 3% limit left for the top's grid is 1.57% (11.0 mV) on the worse rail, taken from the sign-off drop. It rests on more macro power than the Liberty gives, so it is conservative; with the Liberty power alone the block would leave 1.94%.
 
 The specification's 3% limit covers the drop from the chip's bumps to every cell, so the top's grid must keep its own drop to the block's M9 pins within what the block leaves.
 
@@ -132,29 +132,24 @@ The specification's 3% limit covers the drop from the chip's bumps to every cell
 Clock
 =====
 
-``clk`` enters on the west edge above the lane pins, 87.1 um from the south edge. Drive it with a buffer of at least the strength of ``BUFx4_ASAP7_75t_L``, which is what the block's constraints assume. The insertion delay from the pin to the sinks, which the rasterizer's and writeback's trees must be balanced to, is given here from the final database of run 10.
+``clk`` enters on the west edge above the lane pins, 87.1 um from the south edge. Drive it with a buffer of at least the strength of ``BUFx4_ASAP7_75t_L``, which is what the block's constraints assume. The insertion delay from the pin to the sinks, which the rasterizer's and writeback's trees must be balanced to, is given here at SS from the final database of run 15, as ``make check-insertion`` reads it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 60 40
 
    * - Sinks
      - SS (ps)
-     - FF (ps)
-   * - scan flops, min to max
-     - 263.2 to 318.6
-     - 162.0 to 209.8
+   * - flops, min to max
+     - 274.6 to 345.1
    * - SRAM clock pins
-     - 277.4 to 300.1
-     - 170.8 to 190.9
+     - 297.4 to 314.1
    * - clock gates
-     - 132.9 to 136.1
-     - 85.4 to 87.9
+     - 117.1 to 118.5
    * - mean arrival at the registers, which the port budgets count from
-     - 270.5
-     - 169.4
+     - 273.1
 
-The table is read with the sign-off constraints: 5% derate, and ``clk`` driven by ``BUFx4_ASAP7_75t_L``. The timing models give the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` without derate and without the driver, 212.1 to 274.4 ps at SS and 138.2 to 188.8 ps at FF in run 10, because the top applies its own derate and drives ``clk`` itself.
+The table is read with the sign-off constraints: 5% derate, and ``clk`` driven by ``BUFx4_ASAP7_75t_L``. The latest flop, ``u_stack_ctrl.snapshot1[1]``, is 4.9 ps inside the 350 ps limit. At FF the mean arrival at the registers is 167.5 ps; the range of each kind of sink at FF was not measured for run 15. The timing models give the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` without derate and without the driver, 223.2 to 301.5 ps at SS and 141.5 to 201.3 ps at FF in run 15, because the top applies its own derate and drives ``clk`` itself.
 
 
 Port budgets and hold
@@ -164,7 +159,7 @@ The port budgets of the specification (section Timing budgets) give the share of
 
 The block's constraints count each budget from one register, the one whose clock arrival is nearest the mean, and OpenSTA takes that register's late arrival for setup and its early arrival for hold. The hand-off SDCs keep these numbers. The top balances its own registers to the mean arrival, which lies between the two, so each side of a port sees one of the gaps in the table.
 
-.. list-table:: Clock arrival at the reference register against the mean, run 10
+.. list-table:: Clock arrival at the reference register against the mean, run 15
    :header-rows: 1
    :widths: 52 24 24
 
@@ -172,26 +167,26 @@ The block's constraints count each budget from one register, the one whose clock
      - SS (ps)
      - FF (ps)
    * - mean arrival at the registers
-     - 270.5
-     - 169.4
+     - 273.1
+     - 167.5
    * - reference register, early and late arrival
-     - 250.4, 290.7
-     - 156.9, 182.0
+     - 254.1, 292.1
+     - 156.1, 178.9
    * - mean less early arrival
-     - 20.1
-     - 12.5
+     - 19.0
+     - 11.4
    * - late arrival less mean
-     - 20.2
-     - 12.6
+     - 19.0
+     - 11.4
 
 For outputs, both gaps are against the top:
 
-- Setup. The block delivers an output by the period less the budget after the late arrival, so the share left to the capturing path at the top is the budget less the second gap. At SS that is 319.8 ps of the 340 ps for ``tile_``, 359.8 ps of the 380 ps for ``pix_ready`` and 439.8 ps of the 460 ps for ``cmd_ready``.
-- Hold. The constraints let an output change as early as the reference's early arrival, which is the first gap before the mean. A register at the top clocked at the mean must therefore allow 20.1 ps at SS and 12.5 ps at FF on top of its own hold time and skew. The block's outputs actually change later than that. At FF the smallest hold slack of an output is 54.3 ps (``tile_data``), so no output changes earlier than 41.8 ps after the mean arrival, and at SS than 85.0 ps after it.
+- Setup. The block delivers an output by the period less the budget after the late arrival, so the share left to the capturing path at the top is the budget less the second gap. At SS that is 321.0 ps of the 340 ps for ``tile_``, 361.0 ps of the 380 ps for ``pix_ready`` and 441.0 ps of the 460 ps for ``cmd_ready``.
+- Hold. The constraints let an output change as early as the reference's early arrival, which is the first gap before the mean. A register at the top clocked at the mean must therefore allow 19.0 ps at SS and 11.4 ps at FF on top of its own hold time and skew. The block's outputs actually change later than that. At FF the smallest hold slack of an output is 53.2 ps (``tile_data[88]``), so no output changes earlier than 41.8 ps after the mean arrival, and at SS (109.7 ps) than 90.7 ps after it.
 
-For inputs, both gaps are in the top's favour. A launching register at the mean may take the budget plus the second gap to reach the pin, and an input may change as early as the first gap before the mean without breaking hold in the block. The block holds at least 7.4 ps of hold slack at every input at FF (``pix_valid``), so you add no hold margin at the inputs beyond your own skew.
+For inputs, both gaps are in the top's favour. A launching register at the mean may take the budget plus the second gap to reach the pin, and an input may change as early as the first gap before the mean without breaking hold in the block. The block holds at least 19.8 ps of hold slack at every input at FF (``scan_in[23]``, and 22.2 ps on the ``cmd_`` inputs), so you add no hold margin at the inputs beyond your own skew.
 
-Inside the block, the ECO keeps at least 5 ps of hold slack at SS and FF, because flat timing at the top reads hold inside a block a few picoseconds worse than the block alone.
+Inside the block, the flow's ECO rounds keep at least 5 ps of hold slack at SS and FF, because flat timing at the top reads hold inside a block a few picoseconds worse than the block alone.
 
 No signal passes through the block from an input to an output without a register, so you can time each side of the block on its own.
 
@@ -209,4 +204,4 @@ If only the binner or the rasterizer is reset, reset the slice with it. Hold ``r
 Scan
 ====
 
-Each bit of ``scan_in`` starts a chain that ends at the same bit of ``scan_out``. The 24 chains hold 287 to 291 flops each, all 6,957 scan flops of the block, and ``comp_slice_scan.txt`` lists them in shift order. The scan flop has only an inverting output, so the data inverts at every flop, and the description gives each flop's polarity. One ``scan_en`` drives every scan flop and clock gate of the block. Hold ``scan_en`` at 0 in normal operation. In the ``shift`` mode (100 MHz) ``scan_en`` is timed like the other ports, and the top's scan routing to and from the block must fit that mode's port budget of 40% of the period. Each chain ends on a flop that the reset clears, so ``scan_out`` is known after reset. The synchronizer flops of the reset are on no chain.
+Each bit of ``scan_in`` starts a chain that ends at the same bit of ``scan_out``. The 24 chains hold 288 to 291 flops each, all 6,960 scan flops of the block, and ``comp_slice_scan.txt`` lists them in shift order. The scan flop has only an inverting output, so the data inverts at every flop, and the description gives each flop's polarity. One ``scan_en`` drives every scan flop and clock gate of the block. Hold ``scan_en`` at 0 in normal operation. In the ``shift`` mode (100 MHz) ``scan_en`` is timed like the other ports, and the top's scan routing to and from the block must fit that mode's port budget of 40% of the period. Each chain ends on a flop that the reset clears, so ``scan_out`` is known after reset. The synchronizer flops of the reset are on no chain.
