@@ -1230,6 +1230,6 @@ Sign-off's mutants check passes its bar. Four kinds of surviving mutant are know
    * - A clip scoreboard compare of entry 6, or of another entry that at two lanes holds only operations issued an odd number of cycles before a read
      - At ``LANES`` = 2 every read issues in an even cycle, so those entries can never match a read. The compare is needed at ``LANES`` = 4.
 
-On the release 1.1 RTL with its patched testbench (ECO 1), the same check caught 27 of 30 mutants over all modules and 18 of 20 in control logic. Its five survivors are of the four kinds above: the context clock gate's reset input, the reset of ``cur_ctx``, ``issue`` stuck at 1 on the color reads, and two clip scoreboard compares that cannot match at two lanes.
+On the RTL of release 1.2 (run 15), the same check caught 27 of 30 mutants over all modules and 18 of 20 in control logic. Its five survivors are of the four kinds above: the context clock gate's reset input, the reset of ``cur_ctx``, ``issue`` stuck at 1 on the color reads, and two clip scoreboard compares that cannot match at two lanes.
 
 Two earlier survivors led to new tiles in ``+case=clip``. A written bit set on the neighbouring group is caught by tiles 0x0610 and 0x0611, which write only even or only odd groups of each layer and clip level. A clip scoreboard that never hits is caught by tile 0x0605, which fills clip spans of one to eight groups at once at every level. That tile needs the pixel beats with no gaps, so the ``+case=clip`` run has ``+gap=0``, because with gaps the fill's read comes after the clip write has landed.
