@@ -329,7 +329,7 @@ Bench runs are named by their plusargs (``+case=review``), and the reset runs ar
      - The [frozen] exceptions named repair buffers of one rebuild of 1.0, so a later rebuild could fail the frozen check with the ECO unchanged.
      - serious
      - The ECO stage fingerprints its start database and stops, naming the first stage that differs, unless it is the committed release database, so the exceptions always belong to the base that they were taken from.
-     - ``make eco1-start-check`` stopping on run 12's database (run record *Repeatable build trial*); the ``rebuilt`` check
+     - ``make eco1-start-check`` (at commit 5d433a8) stopping on run 12's database (run record *Repeatable build trial*); the ``rebuilt`` check
    * - B-03
      - The GDS carried the time of writing in every library and structure record and the SPEF in its ``*DATE``, so no view's SHA-256 repeated and a top could not tell a rebuilt view from a changed one.
      - minor
