@@ -359,7 +359,7 @@ Bench runs are named by their plusargs (``+case=review``), and the reset runs ar
      - Screen and exclusion were specified as (P (+) Q) (-) X and (P (+) Q) (-) s2(X), so P + Q clipped at 255 before X was taken off. Opaque grey 200 screened over grey 200 gave 98 for W3C's 243, and exclusion 0 for 86. The model, the lane test's vectors and the RTL all followed the table, so no test failed.
      - serious
      - Screen is (P (-) X) (+) Q and exclusion (P (-) X) (+) (Q (-) X). For premultiplied words P and Q are never below X, so the differences are exact. The other mix rows equal W3C's formulas in premultiplied form.
-     - Model self-test pixel with P + Q above 255; ``+case=modes`` tiles 0x0340 to 0x0343 (200 over 200, and pairs with P + Q of 254 to 257), which fail on the old blend lines; run record *Release 1.2*
+     - Model self-test pixel with P + Q above 255; ``+case=modes`` tiles 0x0340 to 0x0343 (200 over 200, and pairs with P + Q of 254 to 257), which fail on the old blend lines; run record *Release 1.2 build*
    * - F-02
      - At four lanes the throughput rule failed where pops followed one-cycle operations: FILL of 64 groups, two PUSH_LAYERs, END_TILE, TILE_START and FILL of 64 groups read 263 cycles apart against 261 allowed, because an END_TILE hands its first pop one edge late and a pop pair waits for phase 0. Commands of count 0 and END_TILEs with nothing to pop stated 0 cycles, and the rule did not say between which spans or where its hold-up is counted.
      - minor

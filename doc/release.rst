@@ -2,7 +2,194 @@
 Compositor slice releases
 =============================
 
-``comp_slice`` is the compositor slice of the vector UI GPU: a flat ASAP7 block with six SRAM macros (four ``fakeram_256x128`` color banks and two ``fakeram7_256x32`` clip banks) on a 227.88 x 113.94 um outline, closed at 1,188 MHz (841.7 ps). The top places it four times. The hand-off guide describes the views and the integration notes how to place, power, clock and time the block. Release 1.1 is the current release.
+``comp_slice`` is the compositor slice of the vector UI GPU: a flat ASAP7 block with six SRAM macros (four ``fakeram_256x128`` color banks and two ``fakeram7_256x32`` clip banks) on a 227.88 x 113.94 um outline, closed at 1,188 MHz (841.7 ps). The top places it four times. The hand-off guide describes the views and the integration notes how to place, power, clock and time the block. Release 1.1 is the current release. Release 1.2, which corrects screen and exclusion, is built and signed off and waits for its release run.
+
+
+Release 1.2
+===========
+
+Release 1.2 corrects two of the separable blend modes. Screen is now (P (-) X) (+) Q and exclusion (P (-) X) (+) (Q (-) X), the W3C Compositing and Blending formulas in premultiplied form. In releases 1.0 and 1.1, P + Q was clipped at 255 before X was taken off, so every screen or exclusion whose P + Q passed 255 in a channel came out too dark (opaque grey 200 screened over grey 200 gave 98 for 243, and exclusion gave 0 for 86). Only those pops change. Every other result, the command set, the ports, the schedule of release 1.1 and its throughput figures are the same.
+
+The block was laid out again by the full flow from the mended RTL, in which ECO 1's change is now part of the sources, so release 1.2 is a new layout and not an ECO on release 1.1's database. The outline, the pins and their order, the supply pins and the floorplan are those of releases 1.0 and 1.1, but every cell, wire and timing figure is new. A top that holds release 1.1 takes every view of release 1.2 in its place, as one set. Release 1.1.1, ECO 1 on the rebuilt database of release 1.0 (run 14), was never released, and release 1.2 takes its place.
+
+Release 1.2 is built and signed off, but not yet released: its views come from run 15, a build in a working checkout, and a release run from a clean clone of the release commit must repeat them bit for bit before you take them. ``signoff run --release`` already passes on run 15's database. Until then release 1.1 is the released version.
+
+Status
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Item
+     - Value
+   * - Version
+     - 1.2, built and signed off, not released
+   * - Commit
+     - flow inputs of 8cf44f4, fingerprints and sign-off at 6f290a9 (main)
+   * - Run
+     - run 15 (runs/15-release-1.2.rst), a build in the working checkout on 8 threads
+   * - ``make signoff``
+     - SIGNOFF PASS with signoff/comp_slice.toml, 29 checks passed (frozen, antenna, levels and faults not applicable, record written with ``--record``), every own check passed
+   * - ``signoff run --release``
+     - SIGNOFF PASS with the release bars on run 15's database, 30 checks passed (the record among them), nothing open
+   * - ``make handoff``
+     - every check passed: pins across the views, stand-alone timing and timing models within 0.001 ps of the block at every port, every setup and hold arc within 1 ps of the derated block, LVS netlist against the GDS; the four fault targets failed on their bad inputs
+   * - Release run
+     - not run
+
+What changes for a top
+----------------------
+
+- Screen (mix mode 2) and exclusion (mix mode 8) give other colours wherever P + Q passes 255 in a channel of a pop. Across the project's generated cases, 0.2% to 3.2% of the tile pixels change, and 0.2% to 0.7% in the three random cases. Every other command and result is that of release 1.1.
+- The ports, the outline, the pin positions and their order, the supply pins and the placement grids of the integration notes are unchanged. The abstract (``comp_slice.lef``) has the same bytes as release 1.1's.
+- The timing, the clock insertion, the power and the drop are those of a new layout. The integration notes and the hand-off guide give run 15's figures.
+- Take every view below again as one set, and check each with ``sha256sum`` and ``stat -c %s`` against its row.
+
+Figures
+-------
+
+Every figure is from run 15. Sign-off figures are at its corners: SS (0.63 V, 100 C) for setup, SS, TT and FF for hold, TT for power and IR drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - Figure
+     - Limit
+     - Release 1.2
+     - Release 1.1
+   * - Setup slack, extracted
+     - 0 ps at SS
+     - +6.8 ps
+     - +2.2 ps
+   * - Hold slack, extracted
+     - 0 ps, 5 ps kept inside the block
+     - +23.6 ps SS, +15.7 ps TT, +7.4 ps FF
+     - +19.1 ps SS, +12.6 ps TT, +7.0 ps FF
+   * - Clock insertion at SS
+     - 350 ps to every sink
+     - 274.6 to 345.1 ps (flops), 297.4 to 314.1 ps (SRAM clock pins)
+     - 267.7 to 319.6 ps (flops), 281.7 to 297.5 ps (SRAM clock pins)
+   * - Clock slew, port skew
+     - 60 ps, 30 ps
+     - 31.9 ps, 26.0 ps
+     - 32.6 ps, 25.5 ps
+   * - Static IR drop
+     - 3% per rail
+     - 1.31% VDD, 1.43% VSS
+     - 1.31% VDD, 1.43% VSS
+   * - DRC
+     - no class beyond a stock block's
+     - 23,099 markers in the 56 windows drawn, all of 16 stock classes
+     - 24,584 markers in the 56 windows drawn, all of the 17 stock classes
+   * - LVS, routing
+     - clean
+     - pass, 0 router violations
+     - pass, 0 router violations
+   * - Cells, cell area, utilization
+     - about 50,000 cells
+     - 60,031, 7,998.6 um2, 59.0%
+     - 58,817, 7,914.1 um2, 58.7%
+   * - SLVT share
+     - 35%
+     - 12.7%
+     - 14.3%
+   * - First fill after TILE_START, stream of one-fill full tiles
+     - 1 edge; 1.0 pixel per lane per cycle
+     - 1 edge, 1.0000
+     - 1 edge, 1.0000
+   * - Power on the workload
+     - reported
+     - 64.5 mW
+     - 64.2 mW
+   * - Coverage, mutants
+     - 90%; 85% and 70%
+     - 100% lines, 99.5% branches; 90% and 90%
+     - 100% lines, 99.8% branches; 90% and 90%
+
+Views
+-----
+
+The views were written by ``make handoff`` from run 15's final database (build/flow/final/comp_slice.odb, fingerprint SHA-256 8fe23626ef61e152655434030992aab02f9f38fc37452f7c4c1e096cb30e43cf, the SHA-256 of its DEF), and its manifest (``comp_slice_manifest.txt``, committed as signoff/fingerprints/handoff/comp_slice_manifest.txt) lists them with their size and SHA-256:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``comp_slice.gds``
+     - 77,234,550
+     - b5353388b69f5916c4e0ddb6190e4990c24ca91fee73922ce949be8bd6b4c9eb
+   * - ``comp_slice.lef``
+     - 66,873
+     - 71471c57809e2f86f34f2dc770d79b7aa2da27507c39f44d3079c2be4b772808
+   * - ``comp_slice.v``
+     - 7,027,340
+     - e2ff517385f2aa56a2e9f4ae3a2a2c547ccbab942467af905c9d72fae7f5e32a
+   * - ``comp_slice_lvs.v``
+     - 11,684,657
+     - 3589011f39b06282ad676fa5c9f8737e75e184a3470f02c79077e1c04b18017a
+   * - ``comp_slice.spef``
+     - 88,109,345
+     - 0d9da1b6c4f9f9fc1700ffda1876661cbdfa38ec8f506d2e567cb005d2d18ab0
+   * - ``comp_slice_scan.txt``
+     - 406,438
+     - 3405bd074a1578c8eb3f915af9e3ce62aaf2c5537d1776d9ace11bc0fc8c30b8
+   * - ``comp_slice_func_ss.lib``
+     - 321,912
+     - b69fd22aa9a9cdade33974b32b892693298151b74af0b6198a463f83a003eed4
+   * - ``comp_slice_func_ss_early.lib``
+     - 321,918
+     - d8cb247f31bb7e43ac92d802b18b5ba0b67a6a78ec41181110e5be3eaa857980
+   * - ``comp_slice_func_ss.sdc``
+     - 3,424
+     - 89488ce61987a11e49e59ed915f97808fdbeea7e5b83af69d274efcff4e47aae
+   * - ``comp_slice_func_ff.lib``
+     - 321,373
+     - 27338baae9ca5c62b760b93b6d65c01314a7cc273eca8103331bd131216eafe4
+   * - ``comp_slice_func_ff_early.lib``
+     - 321,379
+     - 5467b1bf877ee484bc0a749f92322251871f745d4358f3cca376ee383cdca6fa
+   * - ``comp_slice_func_ff.sdc``
+     - 3,440
+     - e83ffdca0bdcc1512cd86e5abd5f10d3f06ff4d4221a4af72b0da8908039c716
+   * - ``comp_slice_shift_ss.lib``
+     - 322,394
+     - 067e3ed13fa37107356aaaf36ec5460cc1a6fc5bc4014a234f749d4324ac2204
+   * - ``comp_slice_shift_ss_early.lib``
+     - 322,400
+     - 9d55b2dbe28f3ea8d574be22f981e42ef4a25c85eabf67db5ea2e1310b326aeb
+   * - ``comp_slice_shift_ss.sdc``
+     - 2,517
+     - 4f65612e6afac7fffffdf5a2f1912e6c530f9b68d0d1d265aeb731492a81bb85
+   * - ``comp_slice_shift_ff.lib``
+     - 321,855
+     - 24f40f4060094acbb979d25e716a64adcfb8daf09d019288b1e25cec7d2f082c
+   * - ``comp_slice_shift_ff_early.lib``
+     - 321,861
+     - 42b7f2d541d4a3f21a2cd9e6821d38e81b263c8034e78b4fd04afeed3978dca6
+   * - ``comp_slice_shift_ff.sdc``
+     - 2,531
+     - 50c6c99aa6c2c33d1e112ab2b3e53e683feba1cae63b887199eab2530b39df0a
+
+The abstract has the bytes of release 1.1's. Every other view is new. To check a delivery, compare the output of ``sha256sum`` and ``stat -c %s`` of each file with its row.
+
+Open items
+----------
+
+signoff/pending holds no row. These are the limits of release 1.2 that you should know:
+
+- Release run. No release run has repeated run 15 from a clean clone. ``signoff run --release`` passed on run 15's database. The flow has repeated every stage from global routing on in earlier builds, but no second build of this RTL and flow exists.
+- Clock insertion. The latest flop clock arrives 345.1 ps after ``clk`` at SS, 4.9 ps inside the 350 ps that the rasterizer's and writeback's trees are balanced to. The worst setup paths lose about 40 ps to skew between the lanes' leaves of the H-tree, more than the plan's 30 ps.
+- DRC coverage. The sign-off command draws 56 of the die's 276 windows. In those, DRC found 23,099 markers, all in 16 rule classes that stock blocks also break. Three seeded draws of the same GDS (``--seed`` 1 to 3) found nothing else, and the four draws together checked 138 distinct windows. The other 138 have not been checked with the DRC deck.
+- Port budgets. The block's constraints count each port budget from the register nearest the mean clock arrival, with its late arrival for setup and its early arrival for hold. At SS the late arrival is 19.0 ps after the mean and the early one 19.0 ps before it (11.4 ps each at FF). Sign-off therefore lets an output arrive up to 19.0 ps later than the specification's budget allows, so writeback is left 321.0 ps of its 340 ps, and it lets an output change 19.0 ps before the mean. In run 15 every output's slack covers the gap (at least 46.8 ps of setup at SS and 53.2 ps of hold at FF), but no check holds a later database to it.
+- Timing models. The setup and hold arcs carry the block's OCV, and the model check holds each of them within 1 ps of the derated block. Setup and hold are still single values for a 0 ps input transition.
+- SRAM views. The platform's SRAM Liberty has one typical corner, so every SRAM path and the macros' power are estimates.
+- No top-level tool has read the views, and no top has placed the block in either orientation.
+- Testbench. Under its default arguments, which no listed run uses, three cases fail on the testbench's own bookkeeping (the README lists them), with no tile beat differing from the model.
 
 
 Release 1.1

@@ -166,3 +166,23 @@ Each run that decided something has a short record beside this table, with its l
      - 0 in every route; sign-off DRC none beyond a stock block's
      - 7,919.7
      - 14-release-1.1.1.rst
+   * - 15 first
+     - 02112ab with the RTL of 8c0b56a
+     - release 1.2 trial, RTL with screen and exclusion mended and ECO 1 folded in: GDS, sign-off failed on one flop's clock slew (62.7 ps at TT) and the die area (one row taller than the frozen outline)
+     - +9.9 (sign-off, extracted)
+     - 0.00
+     - +6.1 (sign-off, FF)
+     - 0
+     - 0 in every route; sign-off DRC none beyond a stock block's
+     - 7,958.2
+     - 15-release-1.2.rst
+   * - 15
+     - 8cf44f4 (sign-off at 6f290a9)
+     - release 1.2 trial, second build from the floorplan: GDS, SIGNOFF PASS, own checks and hand-off pass; no release run yet
+     - +6.8 (sign-off, extracted)
+     - 0.00
+     - +7.4 (sign-off, FF)
+     - 0
+     - 0 in every route; sign-off DRC none beyond a stock block's
+     - 7,998.6
+     - 15-release-1.2.rst
